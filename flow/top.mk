@@ -113,7 +113,9 @@ TOP_CTS_INPUTS = flow/top/post_cts.tcl flow/top/clock.tcl flow/top/balance.tcl f
 # after global routing is skipped: on the owner's run it had repaired 7,000 of 36,962 nets in
 # 20 minutes and 24 GB, before its timing repair, so no run of this top would reach detailed
 # routing. Repair runs at placement and after the clock tree.
-TOP_ROUTE_INPUTS = flow/top/pre_grt.tcl flow/top/legalize.tcl grt=$(subst $(TOP_SPACE),_,$(TOP_GRT_ARGS)) skip_incremental_repair=1
+TOP_SKIP_INCREMENTAL_REPAIR = 1
+TOP_ROUTE_INPUTS = flow/top/pre_grt.tcl flow/top/legalize.tcl grt=$(subst $(TOP_SPACE),_,$(TOP_GRT_ARGS)) \
+	  skip_incremental_repair=$(TOP_SKIP_INCREMENTAL_REPAIR)
 
 # a run that keeps overflow after the router's iterations goes on, so that its overflow and DRC
 # are measured rather than lost with the run
@@ -131,7 +133,7 @@ define top_stages
 	$(TOP_STAGE) $(TOP_BUILD)/$(1)/stamps/cts.stamp "$(call TOP_RESULTS,$(1))/3_place.odb $(TOP_CTS_INPUTS)" \
 	  sh -c '$(call TOP_ORFS,$(1)) do-cts SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL=$(CURDIR)/flow/top/post_cts.tcl > $(TOP_BUILD)/$(1)/cts.log 2>&1'
 	$(TOP_STAGE) $(TOP_BUILD)/$(1)/stamps/route.stamp "$(call TOP_RESULTS,$(1))/4_cts.odb $(TOP_ROUTE_INPUTS)" \
-	  sh -c '$(call TOP_ORFS,$(1)) do-route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/top/pre_grt.tcl SKIP_INCREMENTAL_REPAIR=1 \
+	  sh -c '$(call TOP_ORFS,$(1)) do-route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/top/pre_grt.tcl SKIP_INCREMENTAL_REPAIR=$(TOP_SKIP_INCREMENTAL_REPAIR) \
 	    GLOBAL_ROUTE_ARGS="$(TOP_GRT_ARGS)" \
 	    > $(TOP_BUILD)/$(1)/route.log 2>&1'
 	$(TOP_STAGE) $(TOP_BUILD)/$(1)/stamps/final.stamp "$(call TOP_RESULTS,$(1))/5_route.odb" \
