@@ -84,10 +84,11 @@ option                        default   meaning
 The default ``--dont-use`` list is the platform's own: ``*x1p*_ASAP7*``, ``*xp*_ASAP7*``,
 ``SDF*`` and ``ICG*``. Giving the option replaces the whole list.
 
-A run writes ``plan.json``, ``replay.tcl``, ``route.guide``, ``sdc/MASTER.sdc`` for every
-partition master given with ``--partition-sdc``, and ``report.txt``. The files are written into
-a temporary folder inside ``--out`` and moved into place only after every file is complete, so a
-failed run leaves ``--out`` as it was. Files in ``--out`` with other names are left alone.
+A run writes ``plan.json``, ``replay.tcl``, ``route.guide``, ``sdc/MASTER.sdc``,
+``sdc/MASTER_slow.sdc`` and ``sdc/MASTER_fast.sdc`` for every partition master given with
+``--partition-sdc``, and ``report.txt``. The files are written into a temporary folder inside
+``--out`` and moved into place only after every file is complete, so a failed run leaves
+``--out`` as it was. Files in ``--out`` with other names are left alone.
 
 A link left open is a result, not a failure. The run exits 0 and the report gives the reason.
 
@@ -195,7 +196,8 @@ port of that master on a bus is timed by it, over all of its bit pins:
   slow corner, the smallest at the fast one), limits the slew with the smallest max_transition,
   and must meet its ``setup_rising`` constraint at the slow corner and its ``hold_rising``
   constraint at the fast one, each the largest value over bits, rise and fall and, for a table,
-  every entry.
+  every entry. Its ``hold_rising`` constraint at the slow corner serves only the slow corner's
+  SDC (see Partition budgets), and the slow view must have it as well.
 
 The views are written by ``write_timing_model`` from the routed partitions with propagated
 clocks and the partition SDC's derates, so their arcs already hold the partition's clock
@@ -441,8 +443,11 @@ view's arcs, which are taken as they are, without a further derate:
 * A segment that ends at a partition input must reach the pin by P + early x L_capture -
   t_setup,port - U - S, where t_setup,port is the view's setup constraint. For hold it must
   arrive no earlier than late x L_capture + t_hold,port + U + S.
-* U is the whole setup or hold uncertainty of the top level, because the view's arcs need not
-  carry the partition SDC's own.
+* U is the larger of the top level's setup or hold uncertainty and the partition SDC's own on
+  its clock, because the view's arcs need not carry the partition's, while the partition's own
+  check charges its uncertainty on the same path. A segment that starts at a partition output
+  charges the partition's excess over the top level's as well, on top of the uncertainty at its
+  capture.
 
 On the tile of arrangement A the fast view's hold constraint is 80 to 98 ps where the
 partition SDC's ``-min`` budget is 200 ps, and the slow view's setup constraint is about -80 to
@@ -817,26 +822,50 @@ Partition budgets
 ~~~~~~~~~~~~~~~~~
 
 For each partition port on a planned bus or tree edge whose cells are committed, the new budget
-is the one that the plan delivers to the port, from the worst setup and hold slack over the
-modes of the first segment (for an output) or the last (for an input). The flow times every
-routed master again under these SDCs, so they hold exactly the figures the plan used. For a
-port timed by its view, with P_part the period of the partition SDC's clock:
+is what the plan delivers to the port, from the first segment (for an output) or the last (for
+an input). The flow times every routed master again under these SDCs, so each value is given in
+the frame of the partition's own check. It is measured from the clock edge at the partition's
+clock pin, as the partition's ``set_input_delay`` and ``set_output_delay`` are, and it leaves out
+the uncertainty U that the plan charged on the segment (see Segment budget), because the
+partition's check charges its own. The skew allowance is used up at the top level and is not
+passed on. For a port timed by its view, with P_part the period of the partition SDC's clock:
 
 =============  ==================================================================
 budget         value
 =============  ==================================================================
-input -max     P_part - t_setup,port - setup slack
-input -min     t_hold,port + hold slack
-output -max    P_part - (t_out + setup slack)
-output -min    hold slack - t_out,min
+input -max     P_part - t_setup,port - U_setup - setup slack
+input -min     t_hold,port + earliest slack
+output -max    P_part - t_out - U_setup - setup slack - late x t_load
+output -min    earliest slack - t_out,min
 =============  ==================================================================
 
-For a port timed by its SDC budget, the ``-max`` value is D - slack (the budget that uses up
-exactly that slack) and the ``-min`` value is kept as given. A master placed several times gets
-the tightest budget over its instances, the largest ``-max`` and the smallest ``-min`` value.
-``sdc/MASTER.sdc`` is the master's SDC as given, with every other line unchanged. Each
-``set_input_delay`` or ``set_output_delay`` that covers a planned port is replaced by one line
-per planned port and value it set, of the form ``set_output_delay -clock clk -max 212.5
+Each value is worked out in every mode and the tightest is kept. t_load is the delay that the
+first hop's load (its wire and the pin it drives) adds to the port's arc, underated, as the
+segment check took it. It belongs to the partition's own check, which times the arc at the load
+that the partition assumes.
+
+The ``-min`` values are given per corner, because the partition's check at the slow corner sees
+its larger clock insertion delay. The earliest slack is the hold slack of the committed chain
+timed again without any uncertainty, at the corner of the file. At the fast corner this is the
+segment's hold slack plus U_hold. At the slow corner busplan times the chain for hold with the
+slow cells, the slow latency L, the slow view's hold constraint and smallest clock-to-output,
+and the early derate. busplan closes hold only at the
+fast corner, so a slow ``-min`` value is a prediction that the partition's slow check may miss.
+Such a miss is a result of the plan and is listed with the re-timing, not mended in the budget.
+
+For a port timed by its SDC budget the same rows hold with the budget in place of the view:
+t_setup,port is P_part - D_in, t_hold,port is D_in_min at both corners, t_out is P_part - D_out,
+and t_out,min is max(-D_out_min, early t_cq,min) at the corner. An input then gets D_in - U -
+setup slack, with U the top level's uncertainty beyond the partition's own. A master placed
+several times gets the tightest budget over its instances, the largest ``-max`` and the smallest
+``-min`` value.
+
+``sdc/MASTER_slow.sdc`` and ``sdc/MASTER_fast.sdc`` hold the ``-min`` values of their corner and
+the same ``-max`` values, and each corner of the partition is timed again under its own file.
+``sdc/MASTER.sdc`` is the same as the fast file, for a flow that takes one SDC. Each file is the
+master's SDC as given, with every other line unchanged. Each ``set_input_delay`` or
+``set_output_delay`` that covers a planned port is replaced by one line per planned port and
+value it set, of the form ``set_output_delay -clock clk -max 212.5
 [get_ports {e_flit_o[*]}]``. A command that may also cover ports outside the plan (through a
 variable, a pattern or another port's name) is kept as given ahead of those lines, which replace
 its value on the planned ports, because a later delay on the same port and clock replaces an
@@ -1031,7 +1060,8 @@ counted on.
 sdc/MASTER.sdc
 ~~~~~~~~~~~~~~
 
-The partition SDCs with updated budgets, see Partition budgets.
+The partition SDCs with updated budgets, one for each corner (``sdc/MASTER_slow.sdc``,
+``sdc/MASTER_fast.sdc``) and ``sdc/MASTER.sdc``, see Partition budgets.
 
 report.txt
 ~~~~~~~~~~

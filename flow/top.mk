@@ -185,14 +185,15 @@ top-owner: top-floorplan
 	$(call top_stages,owner)
 	$(call top_checks,owner)
 
-# Each routed master is timed again under busplan's SDC of it at both corners, with the loads and
-# drivers of its own run. A master that misses is listed in its verdict, and the run goes on.
+# Each routed master is timed again at both corners under busplan's SDC of it for that corner, with
+# the loads and drivers of its own run. A master that misses is listed in its verdict, and the run
+# goes on.
 define top_retime
 	mkdir -p $(TOP_BUILD)/plan/retime
 	$(TOP_STAGE) $(TOP_BUILD)/plan/stamps/retime_$(1).stamp \
-	  "$(TOP_BUILD)/plan/busplan/sdc/$(1).sdc $(call TOP_MASTER_RUN,$(1))/6_final.odb flow/masters/report.tcl flow/masters/constraints.sdc" \
+	  "$(TOP_BUILD)/plan/busplan/sdc/$(1)_slow.sdc $(TOP_BUILD)/plan/busplan/sdc/$(1)_fast.sdc $(call TOP_MASTER_RUN,$(1))/6_final.odb flow/masters/report.tcl flow/masters/constraints.sdc" \
 	  sh -c 'for corner in slow fast; do \
-	    MASTER_RESULTS=$(call TOP_MASTER_RUN,$(1)) MASTER_CORNER=$$corner MASTER_SDC=$(TOP_BUILD)/plan/busplan/sdc/$(1).sdc \
+	    MASTER_RESULTS=$(call TOP_MASTER_RUN,$(1)) MASTER_CORNER=$$corner MASTER_SDC=$(TOP_BUILD)/plan/busplan/sdc/$(1)_$$corner.sdc \
 	    MASTER_CONSTRAINTS=$(CURDIR)/flow/masters/constraints.sdc MASTER_REPORT=$(TOP_BUILD)/plan/retime/$(1)_$$corner.txt \
 	    openroad -exit -no_init flow/masters/report.tcl > $(TOP_BUILD)/plan/retime/$(1)_$$corner.log 2>&1 \
 	    || { tail -5 $(TOP_BUILD)/plan/retime/$(1)_$$corner.log; exit 1; }; done'

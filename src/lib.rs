@@ -115,8 +115,12 @@ pub fn render(inputs: &Inputs, plan: &Plan) -> Result<Vec<(PathBuf, String)>> {
         PathBuf::from("route.guide"),
         output::guides::to_string(&plan.guides, &inputs.technology, geom::Point::new(die.x0, die.y0), size, plan::Settings::default().corridor.band),
     ));
+    // the plain file has the -min values of the fast corner, where hold is checked
     for (master, sdc) in &inputs.partition_sdcs {
-        files.push((PathBuf::from("sdc").join(format!("{}.sdc", master)), output::sdc::rewrite(sdc, &plan.budgets)?));
+        for corner in model::Corner::ALL {
+            files.push((PathBuf::from("sdc").join(format!("{}_{}.sdc", master, corner.name())), output::sdc::rewrite(sdc, &plan.budgets, corner)?));
+        }
+        files.push((PathBuf::from("sdc").join(format!("{}.sdc", master)), output::sdc::rewrite(sdc, &plan.budgets, model::Corner::Fast)?));
     }
     Ok(files)
 }

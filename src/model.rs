@@ -1051,7 +1051,8 @@ pub struct PortBudget {
     pub port: String,
     pub kind: DelayKind,
     pub max_ps: f64,
-    pub min_ps: f64,
+    /// at the slow and the fast corner
+    pub min_ps: [f64; 2],
 }
 
 /// Partition port ends by INST/PORT: timed by the partition's Liberty view, or by the

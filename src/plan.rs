@@ -168,9 +168,8 @@ struct Ctx<'a> {
     port_sinks: BTreeMap<String, Sink>,
     /// INST/PORT of every partition port end, and whether its Liberty view was given
     views: BTreeMap<String, bool>,
-    /// by INST/PORT, ports timed by their view: an input's setup requirement at slow and hold
-    /// requirement at fast, an output's clock-to-output at no load at slow and at fast
-    port_checks: BTreeMap<String, [f64; 2]>,
+    /// by INST/PORT, the figures of the ports timed by their view
+    port_checks: BTreeMap<String, ViewFigures>,
     /// repeaters that may be stacked as hold delay
     hold_cells: Vec<usize>,
 }
@@ -185,6 +184,17 @@ struct ModeInfo {
     early: f64,
 }
 
+/// Figures of a port timed by its partition view. An output has its largest clock-to-output at
+/// no load at slow (`late`) and its smallest at each corner (`early`); an input has its setup
+/// requirement at slow and its hold requirement at each corner.
+#[derive(Clone, Copy, Debug, PartialEq)]
+struct ViewFigures {
+    late: f64,
+    early: [f64; 2],
+    /// an input's smallest pin capacitance at slow
+    slow_min_cap: f64,
+}
+
 /// End of a planned wire at a partition port, with its budget.
 #[derive(Clone, Debug)]
 struct PortEnd {
@@ -196,9 +206,7 @@ struct PortEnd {
     min: f64,
     /// the partition SDC's own uncertainty on the port's clock
     uncertainty: crate::model::Uncertainty,
-    /// from the partition's view: an input's setup and hold requirement, an output's
-    /// clock-to-output at slow and fast with no load
-    view: Option<[f64; 2]>,
+    view: Option<ViewFigures>,
 }
 
 /// One wire to plan: a bus, a branch of a balanced bus or a tree edge.
@@ -228,6 +236,11 @@ struct Wiring {
     sink_clock: Option<(String, Point)>,
     /// common point of the segment with no stage, for a tree node flop beside a partition
     direct_anchor: Anchor,
+}
+
+/// The partition's own setup and hold uncertainty beyond the top level's in mode `m`.
+fn view_extra(m: &ModeInfo, partition: &crate::model::Uncertainty) -> [f64; 2] {
+    [(partition.setup - m.setup_uncertainty).max(0.0), (partition.hold - m.hold_uncertainty).max(0.0)]
 }
 
 fn err_at(bus: &str, message: impl Into<String>) -> Error {
@@ -357,11 +370,12 @@ impl<'a> Ctx<'a> {
                             let pin = pins[0].clone();
                             self.slow.cells.push(CellTiming::port_bits(slow_cell, &endpoint.port, &pins)?);
                             self.fast.cells.push(CellTiming::port_bits(fast_cell, &endpoint.port, &fast_pins)?);
-                            let launch = [
-                                self.slow.cells[index].late(self.slow.clock_slew, 0.0).0,
-                                self.fast.cells[index].early(self.fast.clock_slew, 0.0).0,
-                            ];
-                            self.port_checks.insert(key.clone(), launch);
+                            let figures = ViewFigures {
+                                late: self.slow.cells[index].late(self.slow.clock_slew, 0.0).0,
+                                early: [self.slow.cells[index].early(self.slow.clock_slew, 0.0).0, self.fast.cells[index].early(self.fast.clock_slew, 0.0).0],
+                                slow_min_cap: 0.0,
+                            };
+                            self.port_checks.insert(key.clone(), figures);
                             self.cells.info.push(CellInfo {
                                 name: format!("{}/{}", master, pin),
                                 width: 0,
@@ -380,8 +394,10 @@ impl<'a> Ctx<'a> {
                             let fast_cap = fast_pins_of.iter().map(|p| p.min_capacitance).fold(f64::INFINITY, f64::min);
                             let max_transition = slow_pins.iter().map(|p| p.max_transition.unwrap_or(stand_in_transition)).fold(f64::INFINITY, f64::min);
                             let setup = CellTiming::port_constraint(slow_cell, &endpoint.port, &pins, crate::model::ArcKind::SetupRising)?;
+                            let slow_hold = CellTiming::port_constraint(slow_cell, &endpoint.port, &pins, crate::model::ArcKind::HoldRising)?;
                             let hold = CellTiming::port_constraint(fast_cell, &endpoint.port, &fast_pins, crate::model::ArcKind::HoldRising)?;
-                            self.port_checks.insert(key.clone(), [setup, hold]);
+                            let slow_min_cap = slow_pins.iter().map(|p| p.min_capacitance).fold(f64::INFINITY, f64::min);
+                            self.port_checks.insert(key.clone(), ViewFigures { late: setup, early: [slow_hold, hold], slow_min_cap });
                             self.port_sinks.insert(key, Sink::Port { cap, fast_cap, max_transition });
                         }
                         (_, _, true) => {
@@ -524,38 +540,57 @@ impl<'a> Ctx<'a> {
     }
 
     fn limits(&self, wiring: &Wiring) -> Vec<ModeLimits> {
-        let [l, lf] = self.clock.latency;
+        self.limits_at(wiring, Corner::Fast, true)
+    }
+
+    /// Offsets of every mode with hold taken at `corner`, its latency and its cells. Without
+    /// `uncertainty` the hold terms leave out every uncertainty, which gives the earliest
+    /// arrival that the plan delivers to a port rather than its slack.
+    fn limits_at(&self, wiring: &Wiring, corner: Corner, uncertainty: bool) -> Vec<ModeLimits> {
+        let hold = corner as usize;
+        let [l, _] = self.clock.latency;
+        let lf = self.clock.latency[hold];
+        let model = if corner == Corner::Slow { &self.slow } else { &self.fast };
         let s = self.inputs.options.skew_ps;
         let floor = match wiring.source {
-            Source::Port { driver } | Source::Fanout { driver, .. } => self.fast.cells[driver].early(self.fast.clock_slew, 0.0).0,
-            Source::Flop { cell } => self.fast.cells[cell].early(self.fast.clock_slew, 0.0).0,
+            Source::Port { driver } | Source::Fanout { driver, .. } => model.cells[driver].early(model.clock_slew, 0.0).0,
+            Source::Flop { cell } => model.cells[cell].early(model.clock_slew, 0.0).0,
         };
+        let [xs, xf] = self.local_latency();
+        let xf = if corner == Corner::Slow { xs } else { xf };
         self.modes
             .iter()
             .map(|m| {
+                let hold_uncertainty = if uncertainty { m.hold_uncertainty } else { 0.0 };
                 let stage_launch = m.late * l;
                 let stage_launch_hold = m.early * lf;
                 let stage_capture = m.period + m.early * l - m.setup_uncertainty - s;
-                let stage_capture_hold = m.late * lf + m.hold_uncertainty + s;
+                let stage_capture_hold = m.late * lf + hold_uncertainty + s;
                 // a view's arcs already carry the partition's insertion delay and derates, so
-                // they are not derated again, and the whole top-level uncertainty is charged
+                // they are not derated again; a view end charges the partition's own
+                // uncertainty where it exceeds the top level's, since the partition's own
+                // check charges it on the same path
                 let (source_launch, source_launch_hold) = match &wiring.source_port {
-                    Some(PortEnd { view: Some([slow, fast]), .. }) => (m.late * l + slow, m.early * lf + fast),
+                    Some(p @ PortEnd { view: Some(v), .. }) => {
+                        let [setup, hold] = view_extra(m, &p.uncertainty);
+                        (m.late * l + v.late + setup, m.early * lf + v.early[corner as usize] - if uncertainty { hold } else { 0.0 })
+                    }
                     Some(p) => (m.late * l + p.internal, m.early * lf + (-p.min).max(m.early * floor)),
                     None => (stage_launch, stage_launch_hold),
                 };
                 let (sink_capture, sink_capture_hold) = match &wiring.sink_port {
-                    Some(PortEnd { view: Some([setup, hold]), .. }) => {
-                        (m.period + m.early * l - m.setup_uncertainty - s - setup, m.late * lf + hold + m.hold_uncertainty + s)
+                    Some(p @ PortEnd { view: Some(v), .. }) => {
+                        let [setup, hold] = view_extra(m, &p.uncertainty);
+                        let hold = if uncertainty { m.hold_uncertainty + hold } else { 0.0 };
+                        (m.period + m.early * l - m.setup_uncertainty - setup - s - v.late, m.late * lf + v.early[corner as usize] + hold + s)
                     }
                     // the top level's uncertainty beyond what the partition's own checks carry
-                    Some(p) => (
-                        m.period - p.internal + m.early * l - (m.setup_uncertainty - p.uncertainty.setup).max(0.0) - s,
-                        m.late * lf + p.min + (m.hold_uncertainty - p.uncertainty.hold).max(0.0) + s,
-                    ),
+                    Some(p) => {
+                        let hold = if uncertainty { (m.hold_uncertainty - p.uncertainty.hold).max(0.0) } else { 0.0 };
+                        (m.period - p.internal + m.early * l - (m.setup_uncertainty - p.uncertainty.setup).max(0.0) - s, m.late * lf + p.min + hold + s)
+                    }
                     None => (stage_capture, stage_capture_hold),
                 };
-                let [xs, xf] = self.local_latency();
                 ModeLimits {
                     name: m.name.clone(),
                     late: m.late,
@@ -573,6 +608,25 @@ impl<'a> Ctx<'a> {
                 }
             })
             .collect()
+    }
+
+    /// Setup and hold uncertainty that a segment's checks charge in mode `m`.
+    fn charged(&self, m: &ModeInfo, wiring: &Wiring, from_source: bool, at_sink: bool) -> [f64; 2] {
+        let top = [m.setup_uncertainty, m.hold_uncertainty];
+        let mut charged = match (&wiring.sink_port, at_sink) {
+            (Some(p @ PortEnd { view: Some(_), .. }), true) => {
+                let extra = view_extra(m, &p.uncertainty);
+                [top[0] + extra[0], top[1] + extra[1]]
+            }
+            (Some(p), true) => [(top[0] - p.uncertainty.setup).max(0.0), (top[1] - p.uncertainty.hold).max(0.0)],
+            _ => top,
+        };
+        if let (Some(p @ PortEnd { view: Some(_), .. }), true) = (&wiring.source_port, from_source) {
+            let extra = view_extra(m, &p.uncertainty);
+            charged[0] += extra[0];
+            charged[1] += extra[1];
+        }
+        charged
     }
 
     /// Latency below a partition's branch beside its pin, never more than the whole latency.
@@ -813,7 +867,7 @@ impl<'a> Ctx<'a> {
             invert: wiring.invert,
             hold_labels: 1,
             latency: self.clock.from_sdc.then_some(self.clock.latency),
-            sink_min: wiring.sink_port.as_ref().map(|p| p.view.map_or(p.min, |v| v[1])),
+            sink_min: wiring.sink_port.as_ref().map(|p| p.view.map_or(p.min, |v| v.early[1])),
             hold_cells: self.hold_cells.clone(),
             hold_run: self.settings.hold_run,
             hold_reach_um: self.inputs.options.hold_reach_um,
@@ -1708,43 +1762,89 @@ fn guides_for(b: &mut Builder, p: &Planned, bit: u32, first_net: &str) {
     }
 }
 
+/// Budgets of the partition ports at both ends of a planned wire: what the plan delivers to
+/// each port in the frame of the partition's own check, from the edge at its clock pin and
+/// without the uncertainty that the plan charged there, since that check charges its own.
 fn budget_of(b: &mut Builder, p: &Planned) {
-    let first = p.solution.segments.first();
-    let last = p.solution.segments.last();
+    let segments = &p.solution.segments;
+    let (Some(first), Some(last)) = (segments.first(), segments.last()) else { return };
+    let direct = segments.len() == 1;
+    let ctx = &b.ctx;
+    let problem = ctx.problem(&p.wiring, &p.corridor, &p.line, u32::MAX);
+
+    // earliest arrival at each corner, as hold slack with no uncertainty and no hold time at a port
+    let mut earliest = [None, None];
+    for corner in [Corner::Slow, Corner::Fast] {
+        let mut at = problem.clone();
+        if corner == Corner::Slow {
+            at.fast = &ctx.slow;
+            if let (Sink::Port { cap, max_transition, .. }, Some(PortEnd { view: Some(v), .. })) = (at.sink, &p.wiring.sink_port) {
+                at.sink = Sink::Port { cap, fast_cap: v.slow_min_cap, max_transition };
+            }
+        }
+        at.modes = ctx.limits_at(&p.wiring, corner, false);
+        earliest[corner as usize] = at.evaluate(&p.solution.placed).map(|s| (s.segments[0].hold.clone(), s.segments[s.segments.len() - 1].hold.clone()));
+    }
     let worst = |values: &[f64]| values.iter().copied().fold(f64::INFINITY, f64::min);
-    // a view-timed port gets the budget that the plan delivers to it, from its own arcs
-    if let (Some(port), Some(seg)) = (&p.wiring.source_port, first) {
-        let (setup, hold) = (worst(&seg.setup), worst(&seg.hold));
+    let mut budgets = Vec::new();
+
+    if let Some(port) = &p.wiring.source_port {
+        let load = problem.source_load_delay(&p.solution.placed);
         let period = port.internal + port.max;
-        let (max_ps, min_ps) = match port.view {
-            Some([slow, fast]) => (period - (slow + setup), hold - fast),
-            None => (port.max - setup, port.min),
-        };
-        b.budgets.push(PortBudget {
+        let launch = port.view.map_or(port.internal, |v| v.late);
+        let max_ps = ctx
+            .modes
+            .iter()
+            .enumerate()
+            .map(|(k, m)| period - launch - ctx.charged(m, &p.wiring, true, direct)[0] - first.setup[k] - m.late * load)
+            .fold(f64::MIN, f64::max);
+        let min_ps = [Corner::Slow, Corner::Fast].map(|corner| {
+            let c = corner as usize;
+            let model = if corner == Corner::Slow { &ctx.slow } else { &ctx.fast };
+            let floor = match p.wiring.source {
+                Source::Port { driver } | Source::Fanout { driver, .. } => model.cells[driver].early(model.clock_slew, 0.0).0,
+                Source::Flop { cell } => model.cells[cell].early(model.clock_slew, 0.0).0,
+            };
+            let Some((hold, _)) = &earliest[c] else { return f64::NAN };
+            ctx.modes
+                .iter()
+                .enumerate()
+                .map(|(k, m)| hold[k] - port.view.map_or((-port.min).max(m.early * floor), |v| v.early[c]))
+                .fold(f64::INFINITY, f64::min)
+        });
+        budgets.push(PortBudget {
             master: port.master.clone(),
             inst: port.endpoint.inst.clone(),
             port: port.endpoint.port.clone(),
             kind: DelayKind::Output,
             max_ps: round1(max_ps),
-            min_ps: round1(min_ps),
+            min_ps: min_ps.map(round1),
         });
     }
-    if let (Some(port), Some(seg)) = (&p.wiring.sink_port, last) {
-        let (setup, hold) = (worst(&seg.setup), worst(&seg.hold));
+    if let Some(port) = &p.wiring.sink_port {
         let period = port.internal + port.max;
-        let (max_ps, min_ps) = match port.view {
-            Some([setup_arc, hold_arc]) => (period - setup_arc - setup, hold_arc + hold),
-            None => (port.max - setup, port.min),
-        };
-        b.budgets.push(PortBudget {
+        let capture = port.view.map_or(port.internal, |v| v.late);
+        let max_ps = ctx
+            .modes
+            .iter()
+            .enumerate()
+            .map(|(k, m)| period - capture - ctx.charged(m, &p.wiring, direct, true)[0] - last.setup[k])
+            .fold(f64::MIN, f64::max);
+        let min_ps = [Corner::Slow, Corner::Fast].map(|corner| {
+            let c = corner as usize;
+            let Some((_, hold)) = &earliest[c] else { return f64::NAN };
+            worst(hold) + port.view.map_or(port.min, |v| v.early[c])
+        });
+        budgets.push(PortBudget {
             master: port.master.clone(),
             inst: port.endpoint.inst.clone(),
             port: port.endpoint.port.clone(),
             kind: DelayKind::Input,
             max_ps: round1(max_ps),
-            min_ps: round1(min_ps),
+            min_ps: min_ps.map(round1),
         });
     }
+    b.budgets.extend(budgets);
 }
 
 /// Length, corridor and bends of the longest routed wire of an open link.
@@ -2547,5 +2647,97 @@ impl<'a> Ctx<'a> {
             return None;
         }
         Some(Planned { wiring: w.clone(), corridor, points, line, solution, instances: Vec::new() })
+    }
+}
+
+#[cfg(test)]
+mod tests {
+    use super::*;
+    use crate::model::Options;
+
+    fn case(name: &str) -> String {
+        format!("{}/tests/cases/{}", env!("CARGO_MANIFEST_DIR"), name)
+    }
+
+    /// The line case, one credit wire straight from u_a's output into u_b's input with no rows
+    /// between them, timed by the tile's views, with `extra` added to the tile's SDC.
+    fn line(name: &str, extra: &str) -> (Inputs, Plan) {
+        let dir = std::env::temp_dir().join(format!("busplan-budgets-{}-{}", name, std::process::id()));
+        std::fs::create_dir_all(&dir).unwrap();
+        let tile = dir.join("tile_unit.sdc");
+        std::fs::write(&tile, std::fs::read_to_string(case("unit/tile_unit.sdc")).unwrap() + extra).unwrap();
+        let options = Options {
+            lef: vec![case("unit/tech.lef"), case("unit/cells.lef"), case("unit/blocks.lef")],
+            def: case("unit/line.def"),
+            lib_slow: vec![case("unit/unit_slow.lib"), case("views/tile_view_slow.lib")],
+            lib_fast: vec![case("unit/unit_fast.lib"), case("views/tile_view_fast.lib")],
+            sdc: vec![("func".into(), case("unit/top_func.sdc")), ("test".into(), case("unit/top_test.sdc"))],
+            partition_sdc: vec![("tile_unit".into(), tile.to_string_lossy().into_owned()), ("root_unit".into(), case("unit/root_unit.sdc"))],
+            rc: case("unit/line_rc.tcl"),
+            rules: case("unit/unit.rules"),
+            bus: case("unit/line.bus"),
+            ..Options::default()
+        };
+        let inputs = crate::load(&options).unwrap();
+        let plan = run(&inputs).unwrap();
+        std::fs::remove_dir_all(&dir).unwrap();
+        (inputs, plan)
+    }
+
+    fn budget(plan: &Plan, kind: DelayKind) -> PortBudget {
+        plan.budgets.iter().find(|b| b.kind == kind).cloned().expect("a budget of each end")
+    }
+
+    fn slack(plan: &Plan, key: &str) -> f64 {
+        let link = plan.links.iter().find(|l| l.name == "c").unwrap();
+        assert_eq!(link.status, LinkStatus::Closed, "{:?}", link.reason);
+        link.slack_ps[key]
+    }
+
+    #[test]
+    fn budgets_leave_out_the_uncertainty_the_plan_charged() {
+        // the top level charges 10 ps setup and 5 ps hold, and the tile SDC none
+        let (inputs, plan) = line("frame", "");
+        let settings = Settings::default();
+        let ctx = Ctx::new(&inputs, &settings).unwrap();
+        let [sink, source] = ["u_b/e_credit_i", "u_a/e_credit_o"].map(|p| ctx.port_checks[p]);
+        let (input, output) = (budget(&plan, DelayKind::Input), budget(&plan, DelayKind::Output));
+        let setup = slack(&plan, "slow_func").min(slack(&plan, "slow_test") - 200.0);
+        let hold = slack(&plan, "fast_func").min(slack(&plan, "fast_test"));
+
+        assert!((input.max_ps - (400.0 - sink.late - 10.0 - setup)).abs() <= 0.06, "{:?}", input);
+        assert!((input.min_ps[1] - (sink.early[1] + 5.0 + hold)).abs() <= 0.06, "{:?}", input);
+        assert!((output.min_ps[1] - (hold + 5.0 - source.early[1])).abs() <= 0.06, "{:?}", output);
+
+        // the load's share of the arc is the partition's own, so the output gets more than the
+        // plain remainder of the period, by at most the data part of the segment
+        let data = plan.links[0].segments[0].model_ps["late"];
+        let plain = 400.0 - source.late - 10.0 - setup;
+        assert!(output.max_ps < plain - 0.1 && output.max_ps >= plain - 1.05 * data - 0.06, "{} against {} and {}", output.max_ps, plain, data);
+
+        // the slow corner's cells are slower and its latency larger: the earliest arrival moves
+        // with its hold requirement, which the slow view raises
+        assert_ne!(input.min_ps[0], input.min_ps[1]);
+        assert_ne!(output.min_ps[0], output.min_ps[1]);
+    }
+
+    #[test]
+    fn a_partition_uncertainty_above_the_top_levels_is_charged_at_both_ends() {
+        let (_, base) = line("base", "");
+        let (_, wider) = line("wider", "set_clock_uncertainty -setup 13 [get_clocks clk]\nset_clock_uncertainty -hold 7 [get_clocks clk]\n");
+        // a wire straight from one tile into another charges each tile's excess
+        for (key, moved) in [("slow_func", 6.0), ("slow_test", 6.0), ("fast_func", 4.0), ("fast_test", 4.0)] {
+            assert!((slack(&base, key) - slack(&wider, key) - moved).abs() <= 0.11, "{} {} against {}", key, slack(&wider, key), slack(&base, key));
+        }
+        // what the plan delivers does not depend on what it charged
+        for kind in [DelayKind::Input, DelayKind::Output] {
+            let (a, b) = (budget(&base, kind), budget(&wider, kind));
+            assert!((a.max_ps - b.max_ps).abs() <= 0.11 && (a.min_ps[0] - b.min_ps[0]).abs() <= 0.11 && (a.min_ps[1] - b.min_ps[1]).abs() <= 0.11, "{:?} against {:?}", b, a);
+        }
+
+        // at or below the top level's, the partition's uncertainty changes nothing
+        let (_, lower) = line("lower", "set_clock_uncertainty -setup 10 [get_clocks clk]\nset_clock_uncertainty -hold 2 [get_clocks clk]\n");
+        assert_eq!(slack(&lower, "fast_func"), slack(&base, "fast_func"));
+        assert_eq!(slack(&lower, "slow_func"), slack(&base, "slow_func"));
     }
 }

@@ -1098,6 +1098,29 @@ impl<'a> Problem<'a> {
         placed
     }
 
+    /// Late delay, underated, that the load of the first hop adds to a partition output's arc
+    /// (the stub's load for a fanout source), or 0 when the source is a flop.
+    pub fn source_load_delay(&self, placed: &[Placed]) -> f64 {
+        let (point, load) = match placed.first() {
+            Some(p) => (p.point, self.slow.cells[p.cell].input_cap),
+            None => (self.line.points() - 1, self.sink_cap()),
+        };
+        let slew = self.slow.clock_slew;
+        let (driver, wire_c, elmore, load) = match self.source {
+            Source::Flop { .. } => return 0.0,
+            Source::Port { driver } => {
+                let (wire_c, elmore) = self.line.between(0, point, load);
+                (driver, wire_c + self.source_extra_load, elmore, load)
+            }
+            Source::Fanout { driver, buffer, stub_c, stub_r } => {
+                let cap = self.slow.cells[buffer].input_cap;
+                (driver, stub_c, stub_r * (stub_c / 2.0 + cap), cap)
+            }
+        };
+        let (bare, _) = self.slow.cells[driver].late(slew, 0.0);
+        self.slow.stage_late(driver, slew, wire_c, elmore, load).cell_delay - bare * self.slow.pessimism.late
+    }
+
     /// Timing of a given chain of cells, or None when it breaks a slew limit or has odd
     /// polarity. Slack may be negative.
     pub fn evaluate(&self, placed: &[Placed]) -> Option<Solution> {
@@ -1241,6 +1264,54 @@ mod tests {
             direct_anchor: Anchor::Root,
             sink_min_from_view: false,
         }
+    }
+
+    #[test]
+    fn source_load_delay_is_the_arc_at_the_first_load_less_the_arc_at_none() {
+        // the test cells are linear in load, 1.5 ps/fF for the flop that drives the port
+        let corner = test_corner();
+        let line = straight(300.0, 10.0);
+        let p = problem(&corner, &corner, &line, 600.0, vec![0]);
+        let placed = [Placed { point: 12, cell: 1 }, Placed { point: 25, cell: 1 }];
+        let (wire_c, _) = line.between(0, 12, 0.9);
+        let expected = corner.pessimism.late * 1.5 * (wire_c + 0.9);
+        assert!((p.source_load_delay(&placed) - expected).abs() < 1e-9, "{} against {}", p.source_load_delay(&placed), expected);
+
+        // with nothing placed the wire runs to the sink pin, and a flop source adds nothing
+        let (wire_c, _) = line.between(0, line.points() - 1, 1.0);
+        assert!((p.source_load_delay(&[]) - 1.5 * (wire_c + 1.0)).abs() < 1e-9);
+        let flop = Problem { source: Source::Flop { cell: 0 }, ..p.clone() };
+        assert_eq!(flop.source_load_delay(&placed), 0.0);
+    }
+
+    #[test]
+    fn a_chain_evaluated_at_slow_for_hold_arrives_later_than_at_fast() {
+        // the fast cells are a third quicker; the same chain timed for hold with the slow cells
+        // and the slow terms gives the later earliest arrival that the slow budget is made of
+        let slow = test_corner();
+        let mut fast = test_corner();
+        for cell in &mut fast.cells {
+            *cell = match cell.role {
+                Role::Flop => test_cell(&cell.name, cell.role, false, 30.0, 1.0, cell.input_cap),
+                _ => test_cell(&cell.name, cell.role, cell.inverting, 12.0, 0.8, cell.input_cap),
+            };
+        }
+        let line = straight(1500.0, 20.0);
+        let p = problem(&slow, &fast, &line, 600.0, vec![0]);
+        let plan = p.solve().into_iter().find(|s| s.stages >= 1).expect("a staged plan");
+        let bare = |mut m: ModeLimits| {
+            m.sink_capture_hold = 1.05 * 200.0 + 20.0;
+            m.stage_capture_hold = 1.05 * 200.0 + 20.0;
+            m
+        };
+        let at_fast = Problem { modes: vec![bare(limits(600.0))], ..p.clone() };
+        let at_slow = Problem { fast: &slow, modes: vec![bare(limits(600.0))], ..p.clone() };
+        let (fast_timed, slow_timed) = (at_fast.evaluate(&plan.placed).unwrap(), at_slow.evaluate(&plan.placed).unwrap());
+        let last = |s: &Solution| s.segments.last().unwrap().clone();
+        assert!(last(&slow_timed).early > last(&fast_timed).early, "{:?} against {:?}", last(&slow_timed), last(&fast_timed));
+        assert!(last(&slow_timed).hold[0] > last(&fast_timed).hold[0]);
+        // setup does not see the hold corner
+        assert_eq!(last(&slow_timed).setup, last(&fast_timed).setup);
     }
 
     #[test]

@@ -1,4 +1,4 @@
-use crate::model::{DelayKind, Error, PortBudget, Result, Sdc};
+use crate::model::{Corner, DelayKind, Error, PortBudget, Result, Sdc};
 use crate::sdc::glob_match;
 
 fn format_ps(v: f64) -> String {
@@ -6,8 +6,9 @@ fn format_ps(v: f64) -> String {
 }
 
 /// The partition SDC with the values of its budget commands set to the tightest planned budget
-/// over the master's instances. Other lines are kept as they are.
-pub fn rewrite(sdc: &Sdc, budgets: &[PortBudget]) -> Result<String> {
+/// over the master's instances, with the -min values of `corner`. Other lines are kept as they
+/// are.
+pub fn rewrite(sdc: &Sdc, budgets: &[PortBudget], corner: Corner) -> Result<String> {
     let lines: Vec<&str> = sdc.text.lines().collect();
     let mut replaced: Vec<Option<String>> = vec![None; lines.len() + 1];
     let mut skip = vec![false; lines.len() + 1];
@@ -46,7 +47,10 @@ pub fn rewrite(sdc: &Sdc, budgets: &[PortBudget]) -> Result<String> {
         for port in &ports {
             let own: Vec<&&PortBudget> = matching.iter().filter(|b| b.port == *port).collect();
             let max = own.iter().map(|b| b.max_ps).fold(f64::MIN, f64::max);
-            let min = own.iter().map(|b| b.min_ps).fold(f64::MAX, f64::min);
+            let min = own.iter().map(|b| b.min_ps[corner as usize]).fold(f64::MAX, f64::min);
+            if own.iter().any(|b| !b.max_ps.is_finite() || !b.min_ps[corner as usize].is_finite()) {
+                return Err(Error::internal(format!("no {} budget for {} of {} at the {} corner", name, port, sdc.name, corner.name())));
+            }
             let scalar = delay.ports.iter().any(|p| glob_match(p, port));
             let target = if alone { delay.ports.join(" ") } else if scalar { port.to_string() } else { format!("{}[*]", port) };
             if delay.max.is_some() {
@@ -95,20 +99,12 @@ mod tests {
                     set_input_delay -clock clk -max 300 [get_ports {w_flit_i[*]}]\n\
                     set_input_delay -clock clk -min 20 [get_ports {w_flit_i[*]}]\n";
         let sdc = crate::sdc::read_str("tile.sdc", "tile", text).unwrap();
-        let budget = |inst: &str, port: &str, kind, max, min| PortBudget {
-            master: "tile".into(),
-            inst: inst.into(),
-            port: port.into(),
-            kind,
-            max_ps: max,
-            min_ps: min,
-        };
         let budgets = vec![
-            budget("u_tile_0_0", "e_flit_o", DelayKind::Output, 180.0, 5.0),
-            budget("u_tile_1_0", "e_flit_o", DelayKind::Output, 210.5, 10.0),
-            budget("u_tile_1_0", "w_flit_i", DelayKind::Input, 320.0, 12.0),
+            budget("u_tile_0_0", "e_flit_o", DelayKind::Output, 180.0, [-40.0, 5.0]),
+            budget("u_tile_1_0", "e_flit_o", DelayKind::Output, 210.5, [-45.0, 10.0]),
+            budget("u_tile_1_0", "w_flit_i", DelayKind::Input, 320.0, [30.0, 12.0]),
         ];
-        let out = rewrite(&sdc, &budgets).unwrap();
+        let out = rewrite(&sdc, &budgets, Corner::Fast).unwrap();
         let lines: Vec<&str> = out.lines().collect();
         assert_eq!(lines[0], "create_clock -name clk -period 600 [get_ports clk]");
         assert_eq!(lines[1], "set_output_delay -clock clk -max 210.5 [get_ports {e_flit_o[*]}]");
@@ -117,6 +113,41 @@ mod tests {
         assert_eq!(lines.len(), 4);
         crate::sdc::read_str("out.sdc", "tile", &out).unwrap();
         let shared = crate::sdc::read_str("s.sdc", "tile", "set_input_delay -clock clk 1 [get_ports {w_flit_i[0]}]; set_load 1 x\n").unwrap();
-        assert!(rewrite(&shared, &budgets).unwrap_err().message.contains("own line"));
+        assert!(rewrite(&shared, &budgets, Corner::Fast).unwrap_err().message.contains("own line"));
+    }
+
+    fn budget(inst: &str, port: &str, kind: DelayKind, max: f64, min: [f64; 2]) -> PortBudget {
+        PortBudget { master: "tile".into(), inst: inst.into(), port: port.into(), kind, max_ps: max, min_ps: min }
+    }
+
+    #[test]
+    fn each_corner_gets_its_own_minimum_and_the_same_maximum() {
+        let text = "set_output_delay -clock clk -max 250 [get_ports {e_flit_o[*]}]\n\
+                    set_output_delay -clock clk -min -100 [get_ports {e_flit_o[*]}]\n\
+                    set_input_delay -clock clk -min 20 [get_ports {w_flit_i[*]}]\n";
+        let sdc = crate::sdc::read_str("tile.sdc", "tile", text).unwrap();
+        let budgets = vec![
+            budget("u_tile_0_0", "e_flit_o", DelayKind::Output, 180.0, [-40.0, 5.0]),
+            budget("u_tile_1_0", "e_flit_o", DelayKind::Output, 210.5, [-45.0, 10.0]),
+            budget("u_tile_1_0", "w_flit_i", DelayKind::Input, 320.0, [31.5, 12.0]),
+        ];
+        let slow = rewrite(&sdc, &budgets, Corner::Slow).unwrap();
+        let fast = rewrite(&sdc, &budgets, Corner::Fast).unwrap();
+        let expected = |min_out: &str, min_in: &str| {
+            format!(
+                "set_output_delay -clock clk -max 210.5 [get_ports {{e_flit_o[*]}}]\n\
+                 set_output_delay -clock clk -min {} [get_ports {{e_flit_o[*]}}]\n\
+                 set_input_delay -clock clk -min {} [get_ports {{w_flit_i[*]}}]\n",
+                min_out, min_in
+            )
+        };
+        assert_eq!(slow, expected("-45.0", "31.5"));
+        assert_eq!(fast, expected("5.0", "12.0"));
+
+        // a budget the plan could not work out stops the run rather than reach the file
+        let mut broken = budgets.clone();
+        broken[2].min_ps[0] = f64::NAN;
+        assert!(rewrite(&sdc, &broken, Corner::Slow).unwrap_err().message.contains("w_flit_i"));
+        assert!(rewrite(&sdc, &broken, Corner::Fast).is_ok());
     }
 }
