@@ -200,10 +200,34 @@ port of that master on a bus is timed by it, over all of its bit pins:
   SDC (see Partition budgets), and the slow view must have it as well.
 
 The views are written by ``write_timing_model`` from the routed partitions with propagated
-clocks and the partition SDC's derates, so their arcs already hold the partition's clock
-insertion delay and its own derates. These figures take the place of the partition SDC's port
-budgets in the segment checks (see Segment budget). A bit with no arc at all (one that reaches
-or leaves no register inside the partition) is left out. A port that the Liberty of one corner
+clocks, so their arcs hold the partition's clock insertion delay. write_timing_model sets the
+SDC's derates aside while it works, so the arcs are underated, and busplan applies the early and
+late derates e and l of the partition SDC itself:
+
+* a clock-to-output arc is the partition's own clock and data path, derated alike, so the
+  launch is l t_out at the slow corner and e t_out,min at each corner,
+* a path into an input has the setup requirement d + s - I and the hold requirement I + h - d,
+  for its data delay d, the library's setup or hold time s or h and the clock insertion delay I,
+  and the view gives only the largest of each. busplan takes
+
+      t_setup,port = l t_setup + (l - e) I_max + (l - 1) max(0, -s_min)
+      t_hold,port = e t_hold + (l - e) I_max + (1 - e) max(0, h_max)
+
+  which no path's derated requirement (l d + s - e I, l I + h - e d) exceeds. I_max is the rise
+  value of the view's ``max_clock_tree_path`` at that corner, and 0 for a view without one. s_min
+  and h_max are the smallest setup and the largest hold time in any ``setup_rising`` or
+  ``hold_rising`` table of the corner's Liberty, the views and macros left out, so the
+  partition's registers must be among those cells or no worse.
+
+On the routed tile of arrangement A the largest hold requirement of ``n_flit_i`` at the fast
+corner is 108.0 ps in the view. The tile's own check at its derates needs 117.7 ps on that path
+(capture clock 152.5 ps, data 47.4 ps, hold time 12.7 ps), and the rule gives about 122 ps with
+I_max = 176.3 ps. The clock-to-output of ``w_flit_o`` at no load is 387 ps in the slow view and
+406 ps in the tile's check.
+
+These figures take the place of the partition SDC's port budgets in the segment checks (see
+Segment budget). A bit with no arc at all (one that reaches or leaves no register inside the
+partition) is left out. A port that the Liberty of one corner
 has and the other lacks, or a port of which no bit has the arc it needs, is an error.
 
 Where no view is given, the port keeps its SDC budget. An output is then driven by the
@@ -433,7 +457,7 @@ default derates, where the common point is the stage clock's source, and (late -
 it is a partition's clock branch beside its pin. At the fast corner L is the fast latency.
 
 At a partition end with a view, the partition's own register and path are replaced by the
-view's arcs, which are taken as they are, without a further derate:
+view's figures, derated as in Partition views and not derated again:
 
 * A segment that starts at a partition output starts at the pin at late x L_launch + t_out,
   where t_out is the port's clock-to-output at no load at the slow corner. The delay that the
@@ -1218,7 +1242,8 @@ partition launch, budget against abstract arc   80.0      87 (83 ps at 1 fF, der
 
 These terms are those of the plan before partition views and partition branches were used. A
 segment beside a partition pin now pays (late - early) X (10 ps) instead of 0.1 L, and a port
-with a view takes its arcs and the whole top-level uncertainty in place of the budget rows.
+with a view takes its derated arcs and the larger of the top level's and the partition's
+uncertainty in place of the budget rows.
 The terms were judged one by one:
 
 * The clock terms are real once a tree is built. The estimate L (400.5 ps slow) is below the 410 to

@@ -246,7 +246,8 @@ top-plan: top-floorplan
 	cat $(TOP_BUILD)/plan/corridor.txt
 	$(MAKE) --no-print-directory equiv-check ORIG=$(TOP_NETLIST) EDITED=$(call TOP_RESULTS,plan)/6_final.v \
 	  PLAN=$(TOP_BUILD)/plan/busplan/plan.json BUS=flow/top/chip_a.bus LEF="$(TOP_LEFS)" EQUIV_OUT=$(TOP_BUILD)/plan/equiv
-	tclsh flow/top/compare.tcl $(TOP_BUILD)/owner/links.txt $(TOP_BUILD)/plan/links.txt | tee $(TOP_BUILD)/plan/compare.txt
+	tclsh flow/top/compare.tcl $(TOP_BUILD)/owner/links.txt $(TOP_BUILD)/plan/links.txt > $(TOP_BUILD)/plan/compare.txt; \
+	  status=$$?; cat $(TOP_BUILD)/plan/compare.txt; exit $$status
 
 top-retime:
 	$(call top_retime,tile)

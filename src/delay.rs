@@ -219,6 +219,35 @@ impl CellTiming {
         Ok(worst)
     }
 
+    /// Largest clock insertion delay of a timing model, the rise of its `max_clock_tree_path`
+    /// arcs, or 0 when it has none.
+    pub fn view_insertion(cell: &LibCell) -> f64 {
+        cell.pins
+            .iter()
+            .flat_map(|p| p.arcs.iter())
+            .filter(|a| a.kind == ArcKind::MaxClockTreePath)
+            .flat_map(|a| a.cell_rise.iter())
+            .flat_map(|t| t.values.iter().flatten().copied())
+            .fold(0.0, f64::max)
+    }
+
+    /// Smallest setup and largest hold time over every entry of every setup_rising and
+    /// hold_rising table in the library, leaving out the cells named in `skip`.
+    pub fn check_time_bounds(library: &Library, skip: &dyn Fn(&str) -> bool) -> [f64; 2] {
+        let mut bounds = [f64::INFINITY, f64::NEG_INFINITY];
+        for cell in library.cells.values().filter(|c| !skip(&c.name)) {
+            for arc in cell.pins.iter().flat_map(|p| p.arcs.iter()) {
+                let values = arc.rise_constraint.iter().chain(arc.fall_constraint.iter()).flat_map(|t| t.values.iter().flatten().copied());
+                match arc.kind {
+                    ArcKind::SetupRising => bounds[0] = values.fold(bounds[0], f64::min),
+                    ArcKind::HoldRising => bounds[1] = values.fold(bounds[1], f64::max),
+                    _ => {}
+                }
+            }
+        }
+        bounds
+    }
+
     /// Worst delay and output slew over every arc and edge.
     pub fn late(&self, slew: f64, load: f64) -> (f64, f64) {
         self.arcs.iter().map(|a| a.late(slew, load)).fold((0.0, 0.0), |(d, s), (d1, s1)| (d.max(d1), s.max(s1)))
@@ -353,6 +382,22 @@ impl CornerModel {
     }
 }
 
+/// Setup requirement of a partition view's input with the partition's derates, which
+/// write_timing_model leaves out. Each path of the view has t_setup = d + s - I for its data
+/// delay d, library setup time s and clock insertion I, and the derated requirement
+/// late d + s - early I is never above this bound for I up to `insertion` and s at least
+/// `setup_floor`.
+pub fn derated_setup(setup: f64, insertion: f64, setup_floor: f64, early: f64, late: f64) -> f64 {
+    late * setup + (late - early) * insertion + (late - 1.0) * (-setup_floor).max(0.0)
+}
+
+/// Hold requirement of a partition view's input with the partition's derates: t_hold = I + h - d
+/// becomes late I + h - early d, never above this bound for I up to `insertion` and h at most
+/// `hold_ceiling`.
+pub fn derated_hold(hold: f64, insertion: f64, hold_ceiling: f64, early: f64, late: f64) -> f64 {
+    early * hold + (late - early) * insertion + (1.0 - early) * hold_ceiling.max(0.0)
+}
+
 /// Late delay of a clock trunk of `length` um and the buffer it uses: the best evenly spaced
 /// chain of one of `buffers` on `wire`, each buffer taken at its pin load plus half of its
 /// wire, with no slew above `max_slew`. Unlike the data model this is an estimate of what clock
@@ -467,6 +512,32 @@ pub(crate) mod tests {
             clock_slew: 20.0,
             pessimism: Pessimism::default(),
         }
+    }
+
+    #[test]
+    fn derated_view_requirements_bound_every_path() {
+        // paths of a view as (data delay, library check time, clock insertion), underated
+        let (early, late) = (0.95, 1.05);
+        let paths = [(60.0, 12.0, 145.0), (20.0, -8.0, 112.0), (140.0, 30.0, 176.0), (0.0, 0.0, 0.0)];
+        let insertion = 176.0;
+        let (setup_floor, hold_ceiling) = (-8.0, 30.0);
+        let view_setup = paths.iter().map(|(d, s, i)| d + s - i).fold(f64::MIN, f64::max);
+        let view_hold = paths.iter().map(|(d, h, i)| i + h - d).fold(f64::MIN, f64::max);
+        for (d, k, i) in paths {
+            let setup = late * d + k - early * i;
+            let hold = late * i + k - early * d;
+            assert!(derated_setup(view_setup, insertion, setup_floor, early, late) >= setup - 1e-9);
+            assert!(derated_hold(view_hold, insertion, hold_ceiling, early, late) >= hold - 1e-9);
+        }
+
+        // exact for one path at the bounds
+        let (d, s, i) = (60.0, -8.0, 176.0);
+        assert!((derated_setup(d + s - i, i, s, early, late) - (late * d + s - early * i)).abs() < 1e-9);
+        let (d, h, i) = (60.0, 30.0, 176.0);
+        assert!((derated_hold(i + h - d, i, h, early, late) - (late * i + h - early * d)).abs() < 1e-9);
+
+        // the view alone, with the derate left out, is optimistic by about 5% of I + d
+        assert!(view_hold < paths.iter().map(|(d, h, i)| late * i + h - early * d).fold(f64::MIN, f64::max) - 10.0);
     }
 
     #[test]

@@ -578,6 +578,7 @@ fn read_pin(file: &str, pin: &Group, name: &str, templates: &HashMap<String, Tem
             "rising_edge" => ArcKind::RisingEdge,
             "setup_rising" => ArcKind::SetupRising,
             "hold_rising" => ArcKind::HoldRising,
+            "max_clock_tree_path" => ArcKind::MaxClockTreePath,
             _ => continue,
         };
         let sense = match timing.simple("timing_sense") {
@@ -593,8 +594,10 @@ fn read_pin(file: &str, pin: &Group, name: &str, templates: &HashMap<String, Tem
                 None => Ok(None),
             }
         };
+        // a clock tree path belongs to the clock pin itself and names no related pin
         let related = timing.simple("related_pin").unwrap_or("").to_string();
-        for related_pin in related.split_whitespace() {
+        let related: Vec<&str> = if kind == ArcKind::MaxClockTreePath && related.trim().is_empty() { vec![""] } else { related.split_whitespace().collect() };
+        for related_pin in related {
             arcs.push(TimingArc {
                 related_pin: related_pin.to_string(),
                 kind,
@@ -782,6 +785,29 @@ library (parts) {
         let arc = output.arc("clk", ArcKind::RisingEdge).unwrap();
         assert!((arc.cell_rise.as_ref().unwrap().lookup(5.0, 60.0) - 201.0).abs() < 1e-9);
         assert_eq!(tile.pin("flit_i").unwrap().capacitance, 0.6);
+    }
+
+    #[test]
+    fn clock_tree_path_of_a_timing_model_is_read_without_a_related_pin() {
+        // as write_timing_model puts it on the clock pin
+        let clock = "pin (clk) { direction : input; clock : true; capacitance : 1.0;\n\
+                     timing () { timing_sense : positive_unate; timing_type : min_clock_tree_path;\n\
+                     cell_rise (scalar) { values (\"112.1\"); } cell_fall (scalar) { values (\"117.7\"); } }\n\
+                     timing () { timing_sense : positive_unate; timing_type : max_clock_tree_path;\n\
+                     cell_rise (scalar) { values (\"176.3\"); } cell_fall (scalar) { values (\"190.2\"); } } }";
+        let text = ABSTRACT.replace("pin (clk) { direction : input; clock : true; capacitance : 1.0; }", clock);
+        let mut lib = Library::default();
+        read_str_into(&mut lib, "parts.lib", &text, &[]).unwrap();
+        let tile = lib.cell("tile").unwrap();
+        let arcs: Vec<&TimingArc> = tile.pin("clk").unwrap().arcs.iter().collect();
+        assert_eq!(arcs.len(), 1, "only the largest insertion is kept: {:?}", arcs);
+        assert_eq!(arcs[0].kind, ArcKind::MaxClockTreePath);
+        assert_eq!(crate::delay::CellTiming::view_insertion(tile), 176.3);
+
+        // a model without the arc has no insertion to derate
+        let mut plain = Library::default();
+        read_str_into(&mut plain, "parts.lib", ABSTRACT, &[]).unwrap();
+        assert_eq!(crate::delay::CellTiming::view_insertion(plain.cell("tile").unwrap()), 0.0);
     }
 
     #[test]

@@ -272,6 +272,8 @@ pub enum ArcKind {
     RisingEdge,
     SetupRising,
     HoldRising,
+    /// the largest clock insertion delay of a timing model, on its clock pin
+    MaxClockTreePath,
 }
 
 #[derive(Clone, Copy, Debug, PartialEq, Eq)]

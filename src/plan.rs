@@ -335,6 +335,12 @@ impl<'a> Ctx<'a> {
         let inputs = self.inputs;
         let stand_in_cap = self.cells.flops.iter().map(|&f| self.slow.cells[f].input_cap).fold(0.0, f64::max);
         let stand_in_transition = inputs.library(Corner::Slow).default_max_transition.unwrap_or(f64::INFINITY);
+
+        // check times of the registers a view may stand for, without the views and macros
+        let design = &inputs.design;
+        let blocks: BTreeSet<String> = design.floorplan.components.iter().filter(|c| design.master_of(c).is_some_and(|m| m.is_block())).map(|c| c.master.clone()).collect();
+        let skip = |name: &str| blocks.contains(name);
+        let bounds = [CellTiming::check_time_bounds(inputs.library(Corner::Slow), &skip), CellTiming::check_time_bounds(inputs.library(Corner::Fast), &skip)];
         for bus in &inputs.buses.buses {
             for (ends, output) in [(&bus.from, true), (&bus.to, false)] {
                 for endpoint in ends {
@@ -364,15 +370,20 @@ impl<'a> Ctx<'a> {
                         }
                     };
                     self.views.insert(key.clone(), given);
+                    let (early, late) = inputs.partition_sdcs.get(&master).map_or((0.95, 1.05), |sdc| (sdc.derate_early, sdc.derate_late));
                     match (slow, fast, output) {
                         (Some((slow_cell, pins)), Some((fast_cell, fast_pins)), true) => {
                             let index = self.cells.info.len();
                             let pin = pins[0].clone();
                             self.slow.cells.push(CellTiming::port_bits(slow_cell, &endpoint.port, &pins)?);
                             self.fast.cells.push(CellTiming::port_bits(fast_cell, &endpoint.port, &fast_pins)?);
+                            // the whole arc is the partition's own clock and data path, derated alike
                             let figures = ViewFigures {
-                                late: self.slow.cells[index].late(self.slow.clock_slew, 0.0).0,
-                                early: [self.slow.cells[index].early(self.slow.clock_slew, 0.0).0, self.fast.cells[index].early(self.fast.clock_slew, 0.0).0],
+                                late: late * self.slow.cells[index].late(self.slow.clock_slew, 0.0).0,
+                                early: [
+                                    early * self.slow.cells[index].early(self.slow.clock_slew, 0.0).0,
+                                    early * self.fast.cells[index].early(self.fast.clock_slew, 0.0).0,
+                                ],
                                 slow_min_cap: 0.0,
                             };
                             self.port_checks.insert(key.clone(), figures);
@@ -397,7 +408,16 @@ impl<'a> Ctx<'a> {
                             let slow_hold = CellTiming::port_constraint(slow_cell, &endpoint.port, &pins, crate::model::ArcKind::HoldRising)?;
                             let hold = CellTiming::port_constraint(fast_cell, &endpoint.port, &fast_pins, crate::model::ArcKind::HoldRising)?;
                             let slow_min_cap = slow_pins.iter().map(|p| p.min_capacitance).fold(f64::INFINITY, f64::min);
-                            self.port_checks.insert(key.clone(), ViewFigures { late: setup, early: [slow_hold, hold], slow_min_cap });
+                            let insertion = [CellTiming::view_insertion(slow_cell), CellTiming::view_insertion(fast_cell)];
+                            let figures = ViewFigures {
+                                late: delay::derated_setup(setup, insertion[0], bounds[0][0], early, late),
+                                early: [
+                                    delay::derated_hold(slow_hold, insertion[0], bounds[0][1], early, late),
+                                    delay::derated_hold(hold, insertion[1], bounds[1][1], early, late),
+                                ],
+                                slow_min_cap,
+                            };
+                            self.port_checks.insert(key.clone(), figures);
                             self.port_sinks.insert(key, Sink::Port { cap, fast_cap, max_transition });
                         }
                         (_, _, true) => {
@@ -566,7 +586,7 @@ impl<'a> Ctx<'a> {
                 let stage_launch_hold = m.early * lf;
                 let stage_capture = m.period + m.early * l - m.setup_uncertainty - s;
                 let stage_capture_hold = m.late * lf + hold_uncertainty + s;
-                // a view's arcs already carry the partition's insertion delay and derates, so
+                // a view's figures carry the partition's insertion delay and its derates, so
                 // they are not derated again; a view end charges the partition's own
                 // uncertainty where it exceeds the top level's, since the partition's own
                 // check charges it on the same path
@@ -2719,6 +2739,20 @@ mod tests {
         // with its hold requirement, which the slow view raises
         assert_ne!(input.min_ps[0], input.min_ps[1]);
         assert_ne!(output.min_ps[0], output.min_ps[1]);
+    }
+
+    #[test]
+    fn view_figures_take_the_partition_sdc_derates() {
+        // the test views: clock-to-output 100 ps at slow and 60 ps at fast with no load, setup
+        // -80 ps and hold 5 ps, no clock tree path
+        let (inputs, _) = line("derates", "set_timing_derate -early 0.90\nset_timing_derate -late 1.10\n");
+        let settings = Settings::default();
+        let ctx = Ctx::new(&inputs, &settings).unwrap();
+        let (source, sink) = (ctx.port_checks["u_a/e_credit_o"], ctx.port_checks["u_b/e_credit_i"]);
+        assert!((source.late - 110.0).abs() < 1e-9 && (source.early[1] - 54.0).abs() < 1e-9, "{:?}", source);
+        let bounds = CellTiming::check_time_bounds(inputs.library(Corner::Fast), &|name| name.ends_with("_unit"));
+        assert!((sink.early[1] - delay::derated_hold(5.0, 0.0, bounds[1], 0.90, 1.10)).abs() < 1e-9, "{:?}", sink);
+        assert!(sink.early[1] > 0.90 * 5.0 && sink.late <= 1.10 * -80.0 + 0.1 * 80.0, "{:?}", sink);
     }
 
     #[test]
