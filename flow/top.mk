@@ -162,7 +162,7 @@ define top_checks
 	    FLAT_PARTITIONS="$(if $(TOP_PARTITION_NETLISTS),$(TOP_PARTITION_NETLISTS),$(foreach m,tile bank root,{$(m) $(TOP_VIEW_DIR)/$(m)_$${corner}.lib}))" \
 	    sh -c 'sta -no_init -exit flow/sta/flat.tcl > $$FLAT_LOG 2>&1 || { tail -3 $$FLAT_LOG; exit 1; }' \
 	  || exit 1; done; done
-	tclsh flow/top/linktable.tcl $(TOP_BUILD)/$(1) $(call TOP_RESULTS,$(1)) > $(TOP_BUILD)/$(1)/links.txt
+	tclsh flow/top/linktable.tcl $(TOP_BUILD)/$(1) $(call TOP_RESULTS,$(1)) $(if $(filter plan,$(1)),$(TOP_BUILD)/plan/busplan/report.txt) > $(TOP_BUILD)/$(1)/links.txt
 	cat $(TOP_BUILD)/$(1)/links.txt
 endef
 

@@ -74,10 +74,9 @@ foreach line [split [read $handle] \n] {
     foreach bit [bits $port [dict get $bus width]] { lappend to $inst/$bit }
   }
   # a bus's paths start at its driving pins, end at its receiving pins, or end at one of its
-  # stage flops, which the owner's script and busplan name after the bus
+  # stage or tree node flops, which the owner's script and busplan name after the bus
   set name [dict get $bus name]
-  set stages [get_pins -quiet [list owner_${name}_s*/D bp_${name}_s*/D]]
-  if {$name eq "cfg_req"} { set stages [concat $stages [get_pins -quiet bp_tree_*/D]] }
+  set stages [get_pins -quiet [list owner_${name}_s*/D bp_${name}_*/D]]
   group_path -name $name -through [concat [get_pins $from] [get_pins $to] $stages]
   lappend buses $name
 }
