@@ -73,6 +73,7 @@ open (see Known issues).
 | top-level clock tree | built, over the planned latency | shared chains every 150 um on M6 and M7 (1df9e4e, aabf8ac): owner's run about 1,900 ps below the mux at the slow corner, plan run about 2,480 ps, against the SDC's 1,800 (doc/floorplan.rst) |
 | busplan on the full-size floorplan | run; every link timed to close, 52 open for their credit loops; replayed and placed, not routed | root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 56,404 repeaters; 567 s on 14 threads at eb604f1; the tree step of aabf8ac built a tree 680 ps over the planned latency and was stopped in its repair (runs/top/plan/README.md) |
 | nominal and owner's runs at full size on arrangement A | owner's routed, extracted and timed flat; nominal through the tree step | owner's (aabf8ac): 3,252 stage flops, setup -1,271 ps and hold +3.8 ps after the tree, first global route 0 overflow, detailed route 4 violations (2 shorts to VDD on M5); flat timing after routing: 54 of 55 links miss setup at the slow corner (worst -2,135.5 ps, cfg_req), 22 miss hold at the fast corner (worst -641.6 ps), walker 0 failures (runs/top/owner/README.md); nominal (1df9e4e): setup -5,116 ps after the tree (unstaged root bus), hold met (runs/top/nominal/README.md) |
+| plan run routed and extracted (plan of cab64e1, flow of aabf8ac) | run, does not close | detailed route 3 violations (VDD on M5 at the owner's spot), 0 overflow; flat timing: 51 of 55 buses miss setup at the slow corner (worst -1,223.5 ps), 39 miss hold at the fast corner (worst -1,036.2 ps), against 0 to 14 ps predicted; the tree step's repair removed 1,972 buffers; final report stops on PSM-0069, no GDS or signoff DRC; nominal global route overflows by 53,504 at the root (runs/top/plan/routed/README.md) |
 | zero setup and hold violations on planned links at both corners, no new DRC, no overflow, other paths no worse, 15% fewer cells than the owner's script | open | not measured |
 | arrangement B and the netlist drop | open | not started |
 
