@@ -158,3 +158,18 @@ proc ::balance_clock {tolerance cell step} {
     if {$inserted == 0} break
   }
 }
+
+# spread of the sinks' slow arrivals, as the balance passes count them
+proc ::report_sink_spread {} {
+  set latest -1e9
+  set earliest 1e9
+  set count 0
+  foreach pin [concat [get_pins -quiet u_*/clk] [all_registers -edge_triggered -clock_pins]] {
+    if {[regexp {^u_[^/]*/(clk_func|clk_test|hclk)$} [get_full_name $pin]]} continue
+    set value [get_property $pin arrival_max_rise]
+    set latest [expr {max($latest, $value)}]
+    set earliest [expr {min($earliest, $value)}]
+    incr count
+  }
+  puts [format "balance: %d sinks from %.1f to %.1f ps" $count $earliest $latest]
+}

@@ -13,7 +13,27 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_latency -clock clk_core
 
-# the stock repair after the tree, as the stage runs it without the chains
-repair_timing_helper
+report_sink_spread
+
+# The stock setup repair removed 1,972 planned buffers on the plan run of aabf8ac, most of them
+# hold delay ahead of stage flops and partition inputs, and hold repair then missed by 203 ps.
+# Planned cells and their nets are therefore dont_touch through setup repair, and free again for
+# hold repair, as at the place step.
+source [file join [file dirname [info script]] keep.tcl]
+set block [ord::get_db_block]
+foreach name $::planned_cells {
+  [$block findInst $name] setDoNotTouch 1
+}
+keep_planned_nets $block
+repair_timing_helper -setup
+foreach name $::planned_cells {
+  [$block findInst $name] setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+}
+repair_timing_helper -hold
 detailed_placement
+estimate_parasitics -placement
+report_sink_spread
 check_placement -verbose

@@ -10,9 +10,11 @@ source [file join [file dirname [info script]] legalize.tcl]
 # upsized tree repeaters and their neighbours in the plan run of eb604f1).
 set block [ord::get_db_block]
 set freed 0
+set ::planned_cells {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch] && [[$inst getMaster] getType] ne "BLOCK" && [$inst getName] ne "clk_core_root"} {
     $inst setDoNotTouch 0
+    lappend ::planned_cells [$inst getName]
     if {[$inst getPlacementStatus] in {FIRM LOCKED}} { $inst setPlacementStatus PLACED }
     incr freed
   }
