@@ -11,8 +11,14 @@ clock_tree clk_core_root BUFx12f_ASAP7_75t_R 150 32 200
 balance_clock 20 BUFx2_ASAP7_75t_R 30
 detailed_placement
 estimate_parasitics -placement
-report_clock_latency -clock clk_core
+report_sink_spread
 
+# Legalization moves padding and leaf buffers off the sinks' pins into free sites, and spread the
+# owner's sinks from 25 ps to 260 ps, so the sinks are balanced once more on the legal placement.
+balance_clock 20 BUFx2_ASAP7_75t_R 30
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -clock clk_core
 report_sink_spread
 
 # The stock setup repair removed 1,972 planned buffers on the plan run of aabf8ac, most of them
