@@ -682,8 +682,9 @@ assumption), and the segment between two stages limits arrangement A instead.
 Both terms move with the planned latency, because the derated clock below the common point
 costs (late - early) L. The allowance shrinks by that over late and the need grows by the fast
 latency's share of it over early, which gives the latency below which the nearest chain would
-close. The hold slack of a
-segment into a partition input moves one for one with the port's ``-min`` budget, which gives the
+close. Where no latency down to zero would close it, the clause reads ``so the segment closes
+at no L``, or ``at no local latency`` for a segment timed beside a partition's branch. The hold
+slack of a segment into a partition input moves one for one with the port's ``-min`` budget, which gives the
 budget at which the chain that meets setup would also meet hold. The budget is only reported,
 never changed (see Partition budgets). The chain has no wire and ignores row room, so it tells why
 a wire cannot close and does not promise a plan where it can: with an open window the program

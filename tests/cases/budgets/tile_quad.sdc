@@ -1,0 +1,7 @@
+create_clock -name clk -period 400 [get_ports clk]
+
+set_output_delay -max 300 -clock clk [get_ports e_credit_o]
+set_output_delay -min 0 -clock clk [get_ports e_credit_o]
+set_input_delay -max 300 -clock clk [get_ports e_credit_i]
+set_input_delay -min 0 -clock clk [get_ports e_credit_i]
+set_input_delay -max 300 -clock clk [get_ports {w_credit_i s_credit_i}]
