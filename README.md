@@ -108,17 +108,25 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
 4. OpenROAD's global router takes no input guides, so busplan's `route.guide` does not steer it.
    The corridors are held by the FIXED planned cells along them, and each planned net's routed
    length is compared with its corridor after routing.
-5. A dont_touch planned cell makes its input net unbufferable, and the stock place step then stops
-   (RSZ-3006). The flows keep planned cells and their nets dont_touch through placement and free
-   them at the start of CTS, where repair_design then runs on them.
-6. Ten busplan tests fail (`tests/known-failures.txt`, each with its reason). Two, from the
+5. A dont_touch planned cell makes its input net unbufferable (ODB-1211), and the stock place step
+   then stops (RSZ-3006). The flows therefore keep planned cells and their nets dont_touch through
+   placement, where the architecture keeps the nets free. They are freed for the tree step's
+   repair_design, held again through its setup repair and freed for its hold repair (4c7561d).
+   Up to aabf8ac the setup repair ran on free planned cells, and on the plan run it removed 1,972
+   buffers, most of them planned hold delay.
+6. Eighteen busplan tests fail (`tests/known-failures.txt`, each with its reason). Two, from the
    manual's "no window" reason, show the code disagreeing with it: below the latency limit that a
    reason quotes, a run still leaves links open, and some clauses quote a chain inside its own
    window. Three are delay-model cases on a line case with under 2 ps of hold slack, or whose hand
    figure moves hold with the slow latency where the fast corner now takes its own. Two take hand
    figures that derate a partition latency inside the port budget or take early wire delay as 0.95
    of Elmore, which the manual argues against, one asks for an option the manual no longer has,
-   and the rest compare whole reasons that the manual has since reworded.
+   and two compare whole reasons that the manual has since reworded. Six check budget rows or
+   view arcs as they were before the budgets moved to the partition's own frame and the views
+   took the partition SDC's derates (R10, 25131e9). Two find faults in busplan: a root tree walled
+   off from die edge to die edge still closes, because the grid's last partial column beyond the
+   die counts as open tracks, and a budget command that lists only planned bits is kept ahead of
+   its replacement instead of being replaced (the timing written is the same).
 7. At a partition output the hold floor is the stand-in flop's fastest clock-to-output without the
    0.9 early cell factor that the delay model applies to every other early cell delay. Applying it
    would take about 2 ps of hold slack from such segments. It is left as it is and listed.
@@ -143,12 +151,14 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     bench's reset check, and the bank's mutants are caught 24 of 30 times (85% needed). The deck
     checks 36 sampled windows a die, and IR drop feeds every M5 pin as an ideal source.
 13. The module tests inside src/ were written with the code. The integration tests for partition
-    branches, port timing from the views, budgets from the arcs, staged open links and the fast
-    corner's latency (f9aebbc, ef08629) were written from the manual by another engineer; their
-    one miss (a grouped budget command, fixed in ee5eaea) left the list. `open_links_get_no_edits`
-    in tests/plan_case.rs contradicts the manual since open links over their loop are staged, and
-    passes only because its runs have no such link. The tree-bus "no corridor" cases and the
-    "closes at no L" reason have no test.
+    branches, port timing from the views, budgets from the arcs, staged open links, the fast
+    corner's latency (f9aebbc, ef08629), and the per-corner partition budgets, the "no corridor"
+    reason of buses and of the root tree and the "closes at no L" reason (tests/partition_budgets.rs)
+    were written from the manual by another engineer. `open_links_get_no_edits` in
+    tests/plan_case.rs contradicts the manual since open links over their loop are staged, and
+    passes only because its runs have no such link. Seen while building those cases and not
+    tested: a partition pin boxed in by blockages joins the nearest open grid cell straight across
+    28 um of routing blockage, and core_rst's reason repeats its "no corridor" clauses.
 14. A DEF with escaped net names stops busplan's replay. The top netlist uses plain names.
 15. Flat timing of the hierarchy is done by the project's own OpenSTA script (flow/sta), because
     signoff times a top against its blocks' Liberty views and leaves out paths inside them.
@@ -180,5 +190,22 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     the owner's run closes none.
 22. The local latency below a partition's branch (150 ps planned, `--local-latency`) and the
     skew within the allowance of 20 ps are assumptions that tcl/check_clock.tcl checks after the
-    tree step. It did not run on a full-size tree in this build, because the plan run's tree step
-    did not finish.
+    tree step. On the plan run of aabf8ac it found 113 of 377 planned segments paying more clock
+    than planned at the slow corner (worst 532.4 ps against 200 ps, core_reset_t11 from stage 5 to
+    stage 6, whose clock pins arrive 1,055 ps apart), left 144 unchecked, and did not finish at
+    the fast corner (runs/top/plan/routed/check_clock_slow_excerpt.txt).
+23. The top grid holds 428 M5 VDD shapes that reach no strap (for example at x 41 to 67 um,
+    y 266 to 336 um). The stock IR-drop report of the final stage stopped on them (PSM-0069) on
+    the plan run of aabf8ac, so that run has no final stamp and no GDS. The final stage now skips
+    the stock IR-drop report (4c7561d), so the top's IR drop is not analysed. The floorplan is
+    frozen and was not changed.
+24. Detailed routing leaves shorts and an end-of-line violation to VDD on M5 at (1340.9, 833.4) um
+    in both the owner's run (2 shorts) and the plan run (2 shorts and 1 keep-out) of aabf8ac, the
+    same spot of the top grid in both. It is a defect of the frozen floorplan's grid, not of
+    either run's cells, and was not mended.
+25. The nominal run's first global route ends with 53,504 overflow (M5 21,668, M3 13,713, M4
+    10,464, M6 5,845, M2 1,812) centred near (1474, 819) um at the root, where the unstaged root
+    bus converges, and the stock incremental global route then stops (GRT-0116). The nominal run
+    therefore has no detailed route, and "other paths no worse" has no routed reference.
+26. Signoff DRC was not run on any full-size top run: the final stage writes no merged GDS with
+    the partitions' layouts.
