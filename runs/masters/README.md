@@ -21,6 +21,10 @@ views.
 | root | 3,674 | 1,067 | 33% | +21.1 ps | +13.2 ps | 6 min |
 
 From build/masters/MASTER_p750/summary.txt (flow/masters/report.tcl, one corner a session).
+On a new machine, `make -j3 masters MASTERS_CORES=5` at 2ee7b9a rebuilt all three from an empty
+build folder with the same figures to the tenth of a ps, every summary line alike. The tile took
+91 min there (5,474 s of flow, 63 min of it in detailed routing), the bank 27 min and the root
+13 min.
 The tile's slow-corner figures by group are +57.0 ps at inputs, +14.7 ps at outputs and +0.7 ps
 inside; its fast-corner hold is +21.2, +16.4 and +12.2 ps. The earlier runs follow.
 
