@@ -364,9 +364,12 @@ Method
 Grid and corridors
 ~~~~~~~~~~~~~~~~~~
 
-The die is divided into square grid cells of ``--gcell`` um. Each edge between two neighbouring
-cells has a routing capacity, the sum over the layers of ``--layers`` that run across it of its
-open tracks (open length of the edge over pitch), times ``--track-share``. Partitions, macros
+The die is divided into square grid cells of ``--gcell`` um. Where the die is not a whole number
+of cells, the last column and row are cut at the die edge. Only their part inside the die counts
+for tracks and row area, and their centres, through which corridors run, lie inside it. Each edge
+between two neighbouring cells has a routing capacity, the sum over the layers of ``--layers``
+that run across it of its open tracks (open length of the edge over pitch), times
+``--track-share``. Partitions, macros
 with their halos and routing blockages close the part of an edge that runs inside them, on every
 signal layer, so a partition edge that falls inside a grid cell costs only the tracks it
 covers. A cell that they cover completely is blocked. A routing blockage on any layer is taken as an obstruction on every

@@ -2,10 +2,12 @@ use crate::geom::{Dbu, Orient, Point, Rect};
 use crate::model::{BlockageKind, Design, Direction, Error, Options, Result, Technology};
 
 /// Routing grid over the die. Cell (ix, iy) covers
-/// [origin.x + ix*size, origin.x + (ix+1)*size) in x, and likewise in y.
+/// [origin.x + ix*size, origin.x + (ix+1)*size) in x, and likewise in y, cut at the die's
+/// upper corner `end`, so the last column and row may be narrower than the rest.
 #[derive(Clone, Debug)]
 pub struct Grid {
     pub origin: Point,
+    pub end: Point,
     pub size: Dbu,
     pub nx: usize,
     pub ny: usize,
@@ -89,6 +91,7 @@ impl Grid {
         let blocks = block_obstructions(design);
         let mut grid = Grid {
             origin: Point::new(die.x0, die.y0),
+            end: Point::new(die.x1, die.y1),
             size,
             nx,
             ny,
@@ -199,7 +202,7 @@ impl Grid {
     pub fn cell_rect(&self, ix: usize, iy: usize) -> Rect {
         let x0 = self.origin.x + ix as Dbu * self.size;
         let y0 = self.origin.y + iy as Dbu * self.size;
-        Rect::new(x0, y0, x0 + self.size, y0 + self.size)
+        Rect::new(x0, y0, (x0 + self.size).min(self.end.x), (y0 + self.size).min(self.end.y))
     }
 
     pub fn center(&self, ix: usize, iy: usize) -> Point {
@@ -471,6 +474,25 @@ mod tests {
         assert_eq!(grid.edge_v[grid.index(2, 0)], 52);
         // 2 rows of 93 sites in x 10..15 um, less the 4 sites of b0
         assert_eq!(grid.free_sites[grid.index(2, 0)], 2 * 93 - 4);
+    }
+
+    #[test]
+    fn last_column_stops_at_the_die_edge() {
+        let (design, tech) = design();
+        let options = Options { gcell_um: 6.0, layer_low: "M4".into(), layer_high: "M5".into(), track_share: 0.5, ..Options::default() };
+        let sites = Sites::build(&design, &tech).unwrap();
+        let grid = Grid::build(&design, &tech, &options, &sites).unwrap();
+        assert_eq!((grid.nx, grid.ny), (4, 2));
+        // column 3 runs from 18 um to the die edge at 20 um, and row 1 from 6 um to 10 um
+        assert_eq!(grid.cell_rect(3, 1), Rect::new(18000, 6000, 20000, 10000));
+        assert_eq!(grid.center(3, 0), Point::new(19000, 3000));
+        // the layer blockage covers x 15..20 um, so nothing of column 3 is left open
+        assert!(grid.blocked[grid.index(3, 0)] && grid.blocked[grid.index(3, 1)]);
+        assert_eq!(grid.edge_v[grid.index(3, 0)], 0);
+        // row 1 is 4 um high, so 83 horizontal tracks, half of them usable and half of the
+        // cell left open by the blockage
+        assert_eq!(grid.capacity_h[grid.index(2, 1)], 20);
+        assert_eq!(grid.capacity_v[grid.index(2, 1)], 31);
     }
 
     #[test]

@@ -5,6 +5,18 @@ fn format_ps(v: f64) -> String {
     format!("{:.1}", v)
 }
 
+/// Whether a name as written is `port` itself, all its bits or one bit by its index.
+fn names_port(name: &str, port: &str) -> bool {
+    match name.strip_prefix(port) {
+        Some("") | Some("[*]") => true,
+        Some(rest) => rest
+            .strip_prefix('[')
+            .and_then(|r| r.strip_suffix(']'))
+            .is_some_and(|index| !index.is_empty() && index.bytes().all(|b| b.is_ascii_digit())),
+        None => false,
+    }
+}
+
 /// The partition SDC with the values of its budget commands set to the tightest planned budget
 /// over the master's instances, with the -min values of `corner`. Other lines are kept as they
 /// are.
@@ -18,7 +30,7 @@ pub fn rewrite(sdc: &Sdc, budgets: &[PortBudget], corner: Corner) -> Result<Stri
             .filter(|b| b.master == sdc.name && b.kind == delay.kind)
             .filter(|b| {
                 let bit0 = format!("{}[0]", b.port);
-                delay.ports.iter().any(|p| glob_match(p, &b.port) || glob_match(p, &bit0))
+                delay.ports.iter().any(|p| glob_match(p, &b.port) || glob_match(p, &bit0) || names_port(p, &b.port))
             })
             .collect();
         if matching.is_empty() {
@@ -36,7 +48,7 @@ pub fn rewrite(sdc: &Sdc, budgets: &[PortBudget], corner: Corner) -> Result<Stri
         ports.sort();
         ports.dedup();
         let alone = ports.len() == 1 && delay.ports.iter().all(|p| glob_match(p, ports[0]) || glob_match(p, &format!("{}[0]", ports[0])));
-        let covered = delay.ports.iter().all(|p| ports.iter().any(|port| p == port || *p == format!("{}[*]", port)));
+        let covered = delay.ports.iter().all(|p| ports.iter().any(|port| names_port(p, port)));
         let mut text = String::new();
         if !alone && !covered {
             for line in command.first_line..=command.last_line.min(lines.len()) {
@@ -118,6 +130,23 @@ mod tests {
 
     fn budget(inst: &str, port: &str, kind: DelayKind, max: f64, min: [f64; 2]) -> PortBudget {
         PortBudget { master: "tile".into(), inst: inst.into(), port: port.into(), kind, max_ps: max, min_ps: min }
+    }
+
+    #[test]
+    fn command_on_planned_bits_alone_is_replaced() {
+        let text = "set_input_delay -clock clk -min 0 [get_ports {w_flit_i[1] w_flit_i[0]}]\n\
+                    set_input_delay -clock clk -max 300 [get_ports {w_flit_i[1] rst_ni}]\n\
+                    set_input_delay -clock clk -max 300 [get_ports {w_flit_i[1] w_flit_i[?]}]\n";
+        let sdc = crate::sdc::read_str("tile.sdc", "tile", text).unwrap();
+        let budgets = vec![budget("u_tile_1_0", "w_flit_i", DelayKind::Input, 320.0, [30.0, 12.0])];
+        let out = rewrite(&sdc, &budgets, Corner::Fast).unwrap();
+        let lines: Vec<&str> = out.lines().collect();
+        assert_eq!(lines[0], "set_input_delay -clock clk -min 12.0 [get_ports {w_flit_i[*]}]");
+        assert_eq!(lines[1], "set_input_delay -clock clk -max 300 [get_ports {w_flit_i[1] rst_ni}]");
+        assert_eq!(lines[2], "set_input_delay -clock clk -max 320.0 [get_ports {w_flit_i[*]}]");
+        assert_eq!(lines[3], "set_input_delay -clock clk -max 300 [get_ports {w_flit_i[1] w_flit_i[?]}]");
+        assert_eq!(lines[4], "set_input_delay -clock clk -max 320.0 [get_ports {w_flit_i[*]}]");
+        assert_eq!(lines.len(), 5);
     }
 
     #[test]
