@@ -114,7 +114,7 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
    repair_design, held again through its setup repair and freed for its hold repair (4c7561d).
    Up to aabf8ac the setup repair ran on free planned cells, and on the plan run it removed 1,972
    buffers, most of them planned hold delay.
-6. Eighteen busplan tests fail (`tests/known-failures.txt`, each with its reason). Two, from the
+6. Sixteen busplan tests fail (`tests/known-failures.txt`, each with its reason). Two, from the
    manual's "no window" reason, show the code disagreeing with it: below the latency limit that a
    reason quotes, a run still leaves links open, and some clauses quote a chain inside its own
    window. Three are delay-model cases on a line case with under 2 ps of hold slack, or whose hand
@@ -123,10 +123,12 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
    of Elmore, which the manual argues against, one asks for an option the manual no longer has,
    and two compare whole reasons that the manual has since reworded. Six check budget rows or
    view arcs as they were before the budgets moved to the partition's own frame and the views
-   took the partition SDC's derates (R10, 25131e9). Two find faults in busplan: a root tree walled
-   off from die edge to die edge still closes, because the grid's last partial column beyond the
-   die counts as open tracks, and a budget command that lists only planned bits is kept ahead of
-   its replacement instead of being replaced (the timing written is the same).
+   took the partition SDC's derates (R10, 25131e9). Two more, from tests/partition_budgets.rs,
+   found faults that 0cbc53a mended (the grid's partial last column beyond the die, and a
+   budget command listing only planned bits). Not mended: a budget command whose pattern matches
+   a single planned port, such as `{w_*}`, is rewritten with that pattern, which puts the
+   planned budget on every port it matches, and a pattern is matched only against a port's name
+   and its bit 0, so `w_flit_i[1*]` is not seen as covering the port. No SDC here has either form.
 7. At a partition output the hold floor is the stand-in flop's fastest clock-to-output without the
    0.9 early cell factor that the delay model applies to every other early cell delay. Applying it
    would take about 2 ps of hold slack from such segments. It is left as it is and listed.
@@ -172,14 +174,11 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     floorplan, the walker and busplan would all need the LVT views; not done.
 18. Flat timing puts the partitions' clock pins up to about 260 ps apart on the owner's 375 um run
     where OpenROAD's estimate of the same database puts them within 26 ps; the cause was not found.
-19. Re-timing the routed masters under busplan's SDCs (R10) fails on all three at 068721b: tile
-    setup -55.9 ps at the slow corner (outputs), hold -69.1 ps slow and -17.5 ps fast (inputs);
-    bank setup -57.9 ps, hold -69.0 and -14.6 ps; root hold -15.8 and -3.5 ps. busplan writes
-    the view's hold constraint plus the plan's slack as one `-min` value, where the master's own
-    check adds its 10 ps hold uncertainty and a BUFx4 driving cell (124.3 ps needed against
-    108.3 ps written on the tile's n_flit_i at the fast corner) and also checks the slow corner,
-    whose larger clock insertion the fast-corner value does not cover. Its output `-max` values
-    come from the arcs at no load, and the master is checked with 4 fF on every output.
+19. Re-timing the routed masters under busplan's per-corner SDCs (R10) meets all three at both
+    corners in `make top-plan` at 4c7561d (plan of 2ee7b9a's busplan, build/top/plan/retime):
+    setup at the slow corner +0.7 (tile), +19.2 (bank) and +109.7 ps (root), hold at the slow
+    corner +51.8, +47.0 and +52.8 ps, and hold at the fast corner +6.9, +6.4 and +6.5 ps. The
+    masters are timed with 4 fF on every output, as in their own runs.
 20. busplan checks hold only at the fast corner, as the requirements ask. With L = 1,800 ps the
     derated clock costs 180 ps at the slow corner against 122 ps at the fast one, so a segment with
     a thin fast-corner hold margin can miss hold at the slow corner; only flat timing shows it.
@@ -209,3 +208,8 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     therefore has no detailed route, and "other paths no worse" has no routed reference.
 26. Signoff DRC was not run on any full-size top run: the final stage writes no merged GDS with
     the partitions' layouts.
+27. busplan took 1,995 s on 14 threads for arrangement A at 4c7561d, beside a 4-thread cargo test
+    run (501 to 567 s before the per-corner budgets of 25131e9, with the same plan size). For at
+    least its last 15 minutes a single thread ran, and a backtrace showed it re-planning a wire
+    whose commit had failed because earlier wires took its rows (the commit loop of src/plan.rs,
+    which runs serially). It was not profiled further.
