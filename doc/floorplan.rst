@@ -180,7 +180,7 @@ which busplan takes as its local latency (``--local-latency 150`` in ``flow/top.
 
    * - run
      - sinks
-     - slow corner (ps from ``clk_func``)
+     - slow corner (ps below ``clk_core_o``)
      - fast corner (ps)
    * - nominal
      - 12 partition pins
@@ -192,18 +192,31 @@ which busplan takes as its local latency (``--local-latency 150`` in ``flow/top.
      - 1744 to 1974
 
 These figures are from chains every 100 um on M5 without sharing (b61d380). With the shared
-chains of 1df9e4e the owner's run balances to 2,686 to 2,711 ps from ``clk_func`` (1,900 ps below
-the mux output) before legalization, and its sinks spread over 2,720 to 2,980 ps after it. The
-plan run of aabf8ac, with 10,272 sinks, balances to 3,265 to 3,294 ps (about 2,480 ps below the
-mux), 680 ps over the latency that busplan planned with. Its
-branch stages, with fanouts of 4 to 15, take 95 to 165 ps where a lone 150 um stage takes 73 ps.
+chains of 1df9e4e the owner's run balances to 2,686 to 2,711 ps before legalization, and its
+sinks spread over 2,720 to 2,980 ps after it. The plan run of aabf8ac, with 10,272 sinks,
+balances to 3,265 to 3,294 ps. Its branch stages, with fanouts of 4 to 15, take 95 to 165 ps
+where a lone 150 um stage takes 73 ps.
 
-The latency below the mux output (``clk_core_o`` is reached at about 790 ps at the slow corner)
-was 1.8 ns for the partition pins and 2.1 ns with the owner's flop groups on the older chains. Because the chains share
-nothing below ``clk_core_root``, every segment between two chains pays the 5% derate on both
-clock paths over that whole latency, 180 to 210 ps at the slow corner. The padding buffers scale
-differently from the chains between the corners, which leaves up to 230 ps of spread at the fast
-corner.
+The balancing's figures above are the network latency of ``clk_core`` below the mux output ``clk_core_o``,
+which the root's view reaches about 790 ps after ``clk_func`` at the slow corner. The arrivals
+that the balancing reads exclude that source latency: on the plan run of 4c7561d their latest
+value equals the network latency of OpenSTA's ``report_clock_latency`` (3,825.3 ps), and the
+root buffer's input arrives at 198 ps. Up to 4c7561d these figures were read as counted from
+``clk_func`` and 790 ps was taken off them, which understated the latency below the mux by that
+much (1,900 ps for the owner's run and 2,480 ps for the plan run of aabf8ac).
+
+The plan run of 4c7561d balances once more after legalization. Its chains reach the sinks between
+1,484 and 3,316 ps, the first round of padding brings them within 29 ps, legalization spreads
+them to 3,252 to 3,690 ps, and the second round ends at 3,701 to 3,825 ps after legalization.
+The two rounds insert 21,651 BUFx2 cells, and every sink has 30 to 85 of them on its path. Each
+early sink's pads are inserted at its own pin, and legalization scatters that stack over free
+sites, so the padded paths grow by up to 440 ps. The tree is balanced, but its latency is more
+than twice the 1,800 ps that busplan planned with.
+
+A segment pays the 5% derate on both clock paths over the latency below the common point of its
+two flops, which on these chains lies at the last stage point that their paths share.
+The padding buffers scale differently from the chains between the corners, which leaves up to
+230 ps of spread at the fast corner.
 
 The top-level SDCs give ``clk_core`` a network latency of 1,800 ps (``set_clock_latency``),
 which busplan takes as the planned latency below the clock mux output.

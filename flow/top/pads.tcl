@@ -1,0 +1,56 @@
+# padding cells on every clock sink's path, from a tree step database (env DB)
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*]] {
+  if {![string match *SRAM* $lib]} { read_liberty $lib }
+}
+foreach lib {tile bank root} { read_liberty $::env(VIEWS)/${lib}_slow.lib }
+read_db $::env(DB)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+proc path_insts {iterm} {
+  set out {}
+  for {set depth 0} {$depth < 400} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate getIoType] eq "OUTPUT"} { set driver $candidate; break }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    lappend out [$inst getName]
+    if {[$inst getName] eq "clk_core_root"} break
+    set next ""
+    foreach input [$inst getITerms] {
+      if {[$input getIoType] eq "INPUT" && [$input getSigType] ni {POWER GROUND} && [$input getNet] ne "NULL"} { set next $input; break }
+    }
+    if {$next eq ""} break
+    set iterm $next
+  }
+  return $out
+}
+set root_arrival [get_property [get_pins clk_core_root/A] arrival_max_rise]
+puts "root buffer input arrival $root_arrival"
+set histogram [dict create]
+set rows {}
+foreach pin [concat [get_pins -quiet u_*/clk] [all_registers -edge_triggered -clock_pins]] {
+  set name [get_full_name $pin]
+  if {[regexp {^u_[^/]*/(clk_func|clk_test|hclk)$} $name]} continue
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} continue
+  set insts [path_insts $iterm]
+  set pads 0
+  foreach inst $insts { if {[string match balance_buf_* $inst]} { incr pads } }
+  dict incr histogram [expr {$pads / 5 * 5}]
+  if {$pads <= 1} {
+    set chain [lsearch -inline -glob $insts clock_chain_*]
+    lappend rows [format "%s pads %d arrival %.1f stages %d first_chain %s" $name $pads [get_property $pin arrival_max_rise] [llength $insts] $chain]
+  }
+}
+puts "pads per sink (bucket of 5): [lsort -integer -stride 2 -index 0 $histogram]"
+puts "[llength $rows] sinks with at most one pad:"
+foreach row [lrange $rows 0 60] { puts $row }

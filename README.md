@@ -70,7 +70,7 @@ open (see Known issues).
 | P, the masters and their abstracts | P met, views written | P = 750 ps (da87a64); rebuilt from the committed configuration at 29450ac: tile 27,033 instances at 65%, setup +0.7 ps, hold +12.2 ps; bank 9,807 at 37%, +16.9 / +9.6 ps; root 3,674 at 33%, +21.1 / +13.2 ps (runs/masters/README.md) |
 | sign-off of the masters at P | partial | every layout, timing and deck check that ran passes on all three masters (configuration 4a0e856, runs/signoff/README.md); open: clock drivers on all three, the root's gate simulation, the bank's mutant score (24 of 30 against 85%) |
 | arrangement A floorplan at the measured reach | built | R = 750 um, die 2903.5 x 2440.3 um, 31,723 rows, 89 blockages (cc48aed); link lengths 0.64 to 2.27 R, root bus 3.25 to 3.28 R (doc/floorplan.rst) |
-| top-level clock tree | built, over the planned latency | shared chains every 150 um on M6 and M7 (1df9e4e, aabf8ac): owner's run about 1,900 ps below the mux at the slow corner, plan run about 2,480 ps, against the SDC's 1,800 (doc/floorplan.rst) |
+| top-level clock tree | built, over the planned latency | shared chains every 150 um on M6 and M7, padded to the latest sink (1df9e4e, aabf8ac), padded again after legalization (6c9d710): owner's run 2,686 to 2,711 ps below the mux at the slow corner, plan run 3,265 to 3,294 ps (aabf8ac) and 3,701 to 3,825 ps with 21,651 padding buffers (4c7561d), against the SDC's 1,800 (doc/floorplan.rst, Clock tree) |
 | busplan on the full-size floorplan | run; every link timed to close, 52 open for their credit loops; replayed and placed, not routed | root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 56,404 repeaters; 567 s on 14 threads at eb604f1; the tree step of aabf8ac built a tree 680 ps over the planned latency and was stopped in its repair (runs/top/plan/README.md) |
 | nominal and owner's runs at full size on arrangement A | owner's routed, extracted and timed flat; nominal through the tree step | owner's (aabf8ac): 3,252 stage flops, setup -1,271 ps and hold +3.8 ps after the tree, first global route 0 overflow, detailed route 4 violations (2 shorts to VDD on M5); flat timing after routing: 54 of 55 links miss setup at the slow corner (worst -2,135.5 ps, cfg_req), 22 miss hold at the fast corner (worst -641.6 ps), walker 0 failures (runs/top/owner/README.md); nominal (1df9e4e): setup -5,116 ps after the tree (unstaged root bus), hold met (runs/top/nominal/README.md) |
 | plan run routed and extracted (plan of cab64e1, flow of aabf8ac) | run, does not close | detailed route 3 violations (VDD on M5 at the owner's spot), 0 overflow; flat timing: 51 of 55 buses miss setup at the slow corner (worst -1,223.5 ps), 39 miss hold at the fast corner (worst -1,036.2 ps), against 0 to 14 ps predicted; the tree step's repair removed 1,972 buffers; final report stops on PSM-0069, no GDS or signoff DRC; nominal global route overflows by 53,504 at the root (runs/top/plan/routed/README.md) |
@@ -98,13 +98,16 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
    slow corner (worst -2,135.5 ps) and 22 missing hold at the fast corner (worst -641.6 ps).
 3. The top-level clock tree (doc/floorplan.rst, Clock tree) is built by the flow's own script, and
    busplan's plan holds only while it stays within the planned 1,800 ps below the mux at the slow
-   corner: the same inputs at 2,000 ps close no link. With shared chain stages every 150 um on M6
-   and M7 (1df9e4e) the owner's run balances to about 1,900 ps below the mux before legalization
-   and its sinks spread to 1,930 to 2,190 ps after it; the plan run, with 10,272 sinks, balances
-   to about 2,480 ps (aabf8ac). Branch stages with fanouts of 4 to 15 take 95 to 165 ps where a
-   single 150 um stage takes 73 ps, and leaf nets reach 346 ps of slew. On the plan run the tree
-   step's repair started from 6,072 failing endpoints (TNS -819,648 ps) and was stopped unfinished
-   (runs/top/plan/README.md). A tree within L was not built, and the plan run was not routed.
+   corner: the same inputs at 2,000 ps close no link. With shared chains every 150 um on M6 and
+   M7 the owner's run balances to 2,686 to 2,711 ps below the mux (1df9e4e) and the plan run, with
+   10,272 sinks, to 3,265 to 3,294 ps (aabf8ac). These figures were first read as counted from
+   `clk_func` and given as 1,900 and 2,480 ps below the mux; the balancing's arrivals exclude the
+   root view's 790 ps to the mux output. On the plan run of 4c7561d the chains reach the sinks
+   between 1,484 and 3,316 ps, and padding every early sink at its own pin with BUFx2 cells, once
+   before and once after legalization, inserts 21,651 of them and ends at 3,701 to 3,825 ps,
+   because legalization scatters each sink's stack of pads (runs/top/plan/rebalanced). A tree
+   within L would need fewer, stronger levels and padding placed with its branch rather than at
+   each sink. It was not built.
 4. OpenROAD's global router takes no input guides, so busplan's `route.guide` does not steer it.
    The corridors are held by the FIXED planned cells along them, and each planned net's routed
    length is compared with its corridor after routing.

@@ -11,9 +11,9 @@ slow corner unless named.
 `make top-nominal TOP_THREADS=4` on the floorplan of the rebuilt masters, with the shared clock
 chains of 1df9e4e, was stopped by hand at the start of routing to leave the machine's memory to
 the plan run: place 202 s, tree step 424 s. The tree has 12 chains of 17 stages (158 buffers, 19
-of them BUFx24) to the 12 partition pins, which spread from 1,653 to 2,318 ps from `clk_func` at
-the slow corner before padding and from 2,302 to 2,322 ps after it (1,520 ps below the mux
-output). The tree step's stock repair then read:
+of them BUFx24) to the 12 partition pins, which spread from 1,653 to 2,318 ps below the mux output `clk_core_o` at
+the slow corner before padding and from 2,302 to 2,322 ps after it. These figures were first
+read as counted from `clk_func` (doc/floorplan.rst, Clock tree). The tree step's stock repair then read:
 
     setup  final | 161 resized | 368 inserted | WNS -5116.2 ps | 2884 endpoints (u_root/cfg_rsp_i[12])
     hold   362 hold buffers, worst slack +10.7 ps (u_root/host_req_wdata[0])

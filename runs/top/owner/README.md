@@ -148,7 +148,7 @@ What the runs showed about the staging itself:
 database (3,252 stage flops) and placement (126 to 196 s, 17.7 GB), with the clock tree of the
 commit named:
 
-| clock tree | chains | balanced (slow, from clk_func) | setup after the tree's repair | hold after it | next step |
+| clock tree | chains | balanced (slow, below clk_core_o) | setup after the tree's repair | hold after it | next step |
 |---|---|---|---|---|---|
 | 29450ac, 100 um on M5, not shared | 177 chains of 25 stages, 4,425 buffers | 2,878 to 2,905 ps before legalization | -1,390.2 ps, 6,072 endpoints (u_root/cfg_rsp_i[19]) | -18.2 ps after 631 hold buffers | first global route, then its repair stopped by hand (7,000 of 36,962 nets in 20 min, 24 GB) |
 | 1df9e4e, 150 um on M6, shared | 177 chains of 17 stages, 1,770 buffers (214 BUFx24) | 2,686 to 2,711 ps before legalization, 2,720 to 2,980 ps after | -1,305.4 ps, 6,027 endpoints (u_root/cfg_rsp_i[19]) | -14.2 ps after 638 hold buffers | first global route with no repair after it: 0 overflow, 3,756,435 um; detailed routing killed by the kernel's OOM killer at 20% (26.3 GB, beside a 12 GB busplan trial and a 16 GB tree step) |

@@ -37,15 +37,17 @@ cells, FIXED and dont_touch through placement), ran the stock place step (163 s,
 legalization) and the tree step. The placement is in placement.png. The tree has 268 chains of
 17 stages (2,813 buffers, 293 of them BUFx24) to the 12 partition pins and 256 flop groups, and
 5,296 stage flops on 244 leaves beside their partitions' pins. Its 10,272 sinks spread from
-1,579 to 3,382 ps from `clk_func` at the slow corner before padding and from 3,265 to 3,294 ps
-after it, about 2,480 ps below the mux output against the 1,800 ps that the plan assumed. The
+1,579 to 3,382 ps below the mux output at the slow corner before padding and from 3,265 to
+3,294 ps after it, against the 1,800 ps that the plan assumed (first read as counted from
+`clk_func`, with 2,480 ps below the mux; doc/floorplan.rst, Clock tree). The
 tree step's stock repair then started from
 
     setup  6072 endpoints, WNS -705.0 ps (host_req_ready), TNS -819,648 ps
 
 and had reached iteration 3,000 after 37 minutes with the same worst endpoint (host paths, which
-no plan touches) and TNS -770,145 ps. With 680 ps more latency below the mux than planned, every
-segment between two stage flops pays about 68 ps more derate at the slow corner than the plan's
+no plan touches) and TNS -770,145 ps. With about 1,480 ps more latency below the mux than
+planned, a segment whose flops share nothing below the mux pays about 148 ps more derate at the
+slow corner than the plan's
 slack of 0 to a few ps allows, which would account for most of the 6,072 endpoints; they were not
 listed one by one. The step was stopped there (iteration 3,023, TNS -769,709 ps) to leave the
 machine's memory to the owner's detailed routing, so the run has no tree database, no routing, extraction, flat
