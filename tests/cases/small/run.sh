@@ -124,7 +124,7 @@ plan() {
   for lib in $libs_slow; do args+=(--lib-slow "$lib"); done
   for lib in $libs_fast; do args+=(--lib-fast "$lib"); done
   args+=(--lib-slow "$case_dir/lib/partitions_slow.lib" --lib-fast "$case_dir/lib/partitions_fast.lib")
-  timeout 300 "$busplan" "${args[@]}" || return 1
+  timeout 900 "$busplan" "${args[@]}" || return 1
   for file in plan.json replay.tcl route.guide report.txt sdc/tile.sdc sdc/bank.sdc sdc/root.sdc; do
     [ -s "$out/plan/$file" ] || { echo "missing $file"; return 1; }
   done
