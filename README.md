@@ -55,16 +55,16 @@ open (see Known issues).
 
 | item | state | figure and where it comes from |
 |---|---|---|
-| CI (`bash .ci/run`, fresh clone, empty HOME) | met | passes in 10 min 46 s at 7f7142b with a 14-thread busplan run beside it (7 min 17 s at af65f42) |
-| busplan unit and integration tests | 10 listed misses | 198 passed, 10 failed at 7f7142b (CI; `tests/known-failures.txt`), with the integration tests for partition branches, port arcs, credit loops, the fast-corner latency and --hold-reach (f9aebbc, ef08629, 5517c05) |
-| small case end to end (plan, replay, stock place, placement check, timing at both corners, netlist simulation, equivalence) | met on the small case | 15 passed, 0 failed at 7f7142b (CI); 21 of 23 links closed, the 2 open ones staged and open by design (credit loop 8 > depth 7); root tree of 3 nodes, round trip 11 < 21; 200 flops, 377 repeaters (068721b) |
-| planted faults (`tests/faults/table.tsv`) | met | 4 of 4 caught at 7f7142b (CI), one of them in constraints; F01 follows its line, rewritten in 5fbffb2 |
+| CI (`bash .ci/run`, fresh clone, empty HOME) | met | passes at ea42c6a in 22 min 51 s beside a full-size detailed route on 14 threads (10 min 46 s at 7f7142b beside a busplan run); the small case's plan step took 250 to 300 s on one thread under that load |
+| busplan unit and integration tests | 16 listed misses | 217 passed, 16 failed at ea42c6a (CI; `tests/known-failures.txt`), with tests/partition_budgets.rs (52c124b), whose two misses 0cbc53a mended |
+| small case end to end (plan, replay, stock place, placement check, timing at both corners, netlist simulation, equivalence) | met on the small case | 15 passed, 0 failed at ea42c6a (CI); 21 of 23 links closed, the 2 open ones staged and open by design (credit loop 8 > depth 7); root tree of 3 nodes, round trip 11 < 21; 200 flops, 401 repeaters (0cbc53a) |
+| planted faults (`tests/faults/table.tsv`) | met | 4 of 4 caught at ea42c6a (CI), one of them in constraints; F01 follows its line, rewritten in 5fbffb2 |
 | busplan against OpenSTA on its own segments (R6) | met on the unit and small cases | 0 optimistic segments at 99a76f5 (doc/busplan.rst, Calibration) |
 | chip bench at the pins, both arrangements | met | 34 passed, 0 failed at 314efaa (`make sim-chip`) |
 | chip bench line coverage | met on earlier RTL | 98.8% of 491 lines at a22bacf; not measured again on the RTL of e89869f |
-| staged mesh simulation, one stage on every link (R8 included) | met on RTL | 4 passed, 0 failed at 314efaa (`make sim-mesh`); not run on a replayed full-size netlist |
+| staged mesh simulation, one stage on every link (R8 included) | met on RTL; run on the replayed full-size netlist | 4 passed, 0 failed at 314efaa (`make sim-mesh`); on the replayed netlist of the plan run (4c7561d) 3 passed and full_rate failed, with runs of 6 flits on two links that busplan staged past their credit loop (runs/top/plan/rebalanced) |
 | protocol models | met | 24 of 24 configurations give their expected result at e89869f (`make model`) |
-| equivalence check (R14) | built, met on cases | 30 cases as expected at 078a0e6 (`make equiv-cases`), open links with stages included; full-size synthetic netlist of 55,383 cells proved in 62 to 68 s |
+| equivalence check (R14) | met on cases and on the replayed full-size netlist | 30 cases as expected at ea42c6a (`make equiv-cases`), open links with stages included; full-size synthetic netlist of 55,383 cells proved in 62 to 68 s; the replayed netlist of the plan run (4c7561d) equal to the original with its planned stages, 3,835 bits in 26 s (runs/top/plan/rebalanced) |
 | reach of one buffered wire (R7, R9) | measured | 750 um (M4) and 858 um (M7) at P = 750 ps, slow corner with the derate (doc/flow.rst, flow/reach/reach.csv) |
 | partition cell counts against the estimates | recorded, not met | tile 22,827 (16,000), bank 5,271 (11,000), root 1,777 (10,000); arrangement A 199,402 against 171,000 (doc/spec.rst, Synthesis results) |
 | P, the masters and their abstracts | P met, views written | P = 750 ps (da87a64); rebuilt from the committed configuration at 29450ac: tile 27,033 instances at 65%, setup +0.7 ps, hold +12.2 ps; bank 9,807 at 37%, +16.9 / +9.6 ps; root 3,674 at 33%, +21.1 / +13.2 ps (runs/masters/README.md) |
@@ -215,4 +215,6 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     run (501 to 567 s before the per-corner budgets of 25131e9, with the same plan size). For at
     least its last 15 minutes a single thread ran, and a backtrace showed it re-planning a wire
     whose commit had failed because earlier wires took its rows (the commit loop of src/plan.rs,
-    which runs serially). It was not profiled further.
+    which runs serially). It was not profiled further. On the small case busplan runs on one
+    thread, and beside a full-size run it took 250 to 300 s, which passed the CI's old 300 s
+    limit for that step (ea42c6a raised it to 900 s).
