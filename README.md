@@ -71,7 +71,7 @@ open (see Known issues).
 | sign-off of the masters at P | partial | every layout, timing and deck check that ran passes on all three masters (configuration 4a0e856, runs/signoff/README.md); open: clock drivers on all three, the root's gate simulation, the bank's mutant score (24 of 30 against 85%) |
 | arrangement A floorplan at the measured reach | built | R = 750 um, die 2903.5 x 2440.3 um, 31,723 rows, 89 blockages (cc48aed); link lengths 0.64 to 2.27 R, root bus 3.25 to 3.28 R (doc/floorplan.rst) |
 | top-level clock tree | built, over the planned latency | shared chains every 150 um on M6 and M7, padded to the latest sink (1df9e4e, aabf8ac), padded again after legalization (6c9d710): owner's run 2,686 to 2,711 ps below the mux at the slow corner, plan run 3,265 to 3,294 ps (aabf8ac) and 3,701 to 3,825 ps with 21,651 padding buffers (4c7561d), against the SDC's 1,800 (doc/floorplan.rst, Clock tree) |
-| busplan on the full-size floorplan | run; every link timed to close, 52 open for their credit loops; replayed and placed, not routed | root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 56,404 repeaters; 567 s on 14 threads at eb604f1; the tree step of aabf8ac built a tree 680 ps over the planned latency and was stopped in its repair (runs/top/plan/README.md) |
+| busplan on the full-size floorplan | run; every link timed to close, 52 open for their credit loops; replayed, placed and routed | root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 59,681 repeaters since the per-corner budgets (56,404 at eb604f1); 1,995 s on 14 threads in `make top-plan` at 4c7561d (567 s at eb604f1); R10 re-timing met on all three masters (runs/top/plan/README.md, runs/top/plan/rebalanced) |
 | nominal and owner's runs at full size on arrangement A | owner's routed, extracted and timed flat; nominal through the tree step | owner's (aabf8ac): 3,252 stage flops, setup -1,271 ps and hold +3.8 ps after the tree, first global route 0 overflow, detailed route 4 violations (2 shorts to VDD on M5); flat timing after routing: 54 of 55 links miss setup at the slow corner (worst -2,135.5 ps, cfg_req), 22 miss hold at the fast corner (worst -641.6 ps), walker 0 failures (runs/top/owner/README.md); nominal (1df9e4e): setup -5,116 ps after the tree (unstaged root bus), hold met (runs/top/nominal/README.md) |
 | plan run routed and extracted (plan of cab64e1, flow of aabf8ac) | run, does not close | detailed route 3 violations (VDD on M5 at the owner's spot), 0 overflow; flat timing: 51 of 55 buses miss setup at the slow corner (worst -1,223.5 ps), 39 miss hold at the fast corner (worst -1,036.2 ps), against 0 to 14 ps predicted; the tree step's repair removed 1,972 buffers; final report stops on PSM-0069, no GDS or signoff DRC; nominal global route overflows by 53,504 at the root (runs/top/plan/routed/README.md) |
 | zero setup and hold violations on planned links at both corners, no new DRC, no overflow, other paths no worse, 15% fewer cells than the owner's script | open | not measured |
