@@ -1143,25 +1143,42 @@ Checks after clock tree synthesis
 ``tcl/check_clock.tcl`` compares the built clock tree with the clock latency assumption. It runs
 in OpenROAD on the database after clock tree synthesis, with one corner's Liberty, the SDC and
 parasitics loaded, ``BUSPLAN_PLAN`` naming plan.json and ``BUSPLAN_CHECK`` the corner and mode
-to check (``slow_func``, ``fast_test``). The script sets every clock propagated. For each
-segment record and each bit it finds the clock pins of the launching and capturing registers
-(the partition's clock pin for a partition port), walks both clock paths back to the planned
-common point, and takes their deepest shared pin as the built common point. The built cost is
+to check (``slow_func``, ``fast_test``). The plan's stage clock (``options.clock``) must already
+be propagated when the parasitics are estimated, because ``estimate_parasitics`` gives the nets
+of an ideal clock no wire at all, and the script stops otherwise. ``flow/top/check_clock_run.tcl``
+makes every clock propagated first and estimates the clock nets on M6, as the tree step does.
 
-* at slow: late launch latency - early capture latency - (late - early latency of the common
-  point),
+For each segment record and each bit the script finds the clock pins of the launching and
+capturing registers (the partition's clock pin for a partition port) and walks both clock paths
+back to the planned common point. A common point ``u_tile_1_0/clk branch`` is the driver of the
+net on the partition's clock pin, found by walking up from the pin past the padding buffers that
+drive nothing else, so that it is the net that also feeds the flops beside the partition's
+ports. The deepest pin that both paths share is the built common point. The built cost is
+
+* at slow: late launch latency - early capture latency - (late - early arrival at the built
+  common point),
 * at fast: late capture latency - early launch latency - the same credit,
 
-from OpenSTA's derated arrivals, and it must not exceed the segment's ``clock_penalty_ps`` by
-more than 0.1 ps. The script lists every segment that does, or that it cannot check (a missing
-register, a clock path that does not reach the common point, a plan without the field), and
-then fails.
+where every figure is OpenSTA's derated arrival of the stage clock's rising edge
+(``report_arrival``), so that the cost is the clock's share of the check that OpenSTA makes on
+the path between the two registers, its reconvergence credit included. Arrivals summed over all
+clocks and paths (``arrival_max_rise``) are not used, because the generated stage clock has two
+source paths through the root's view, one through each edge of ``clk_func``, and the early one
+is about 500 ps shorter at the slow corner. The cost must not exceed the segment's
+``clock_penalty_ps`` by more than 0.1 ps. The script lists every segment that does, worst first,
+and every segment that it cannot check (a missing register or partition, no arrival of the stage
+clock, a clock path that does not reach the common point, a plan without the field), and then
+fails.
 
 The script was run on the small case after the stock clock tree step. That step built no tree
 (TritonCTS skips ``clk_core`` because its driver is the root's block output), and every
 segment passed on the unbuffered clock net. With three BUFx2 inserted by hand into the clock of
-one stage flop it failed as it must (``bit 3 clock costs 72.9 ps > planned 60.1``). No check on
-a tree that clock tree synthesis built has been run.
+one stage flop it failed as it must (``bit 3 clock costs 72.9 ps > planned 60.1``). On the
+full-size tree of arrangement A's plan run it checked all 377 segments and found 363 over their
+planned cost at the slow corner (worst 454.6 ps against 200 ps) and 287 at the fast corner
+(worst 395.7 ps against 142.4 ps), because the tree lies about 3.8 ns below the mux where 1.8 ns
+was planned. Each worst figure equals the clock terms of ``report_checks -format
+full_clock_expanded`` on the same pair.
 
 Calibration
 -----------

@@ -9,6 +9,10 @@ foreach lib $::env(CLOCK_LIBS) { read_liberty $lib }
 read_db $::env(CLOCK_DB)
 read_sdc $::env(CLOCK_SDC)
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+
+# the tree's wires as the tree step estimated them (flow/top/pre_cts.tcl); estimate_parasitics
+# skips the nets of ideal clocks, so the clocks are made propagated first
+set_wire_rc -clock -layer M6
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source $::env(CLOCK_SCRIPT)

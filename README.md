@@ -192,10 +192,13 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     the owner's run closes none.
 22. The local latency below a partition's branch (150 ps planned, `--local-latency`) and the
     skew within the allowance of 20 ps are assumptions that tcl/check_clock.tcl checks after the
-    tree step. On the plan run of aabf8ac it found 113 of 377 planned segments paying more clock
-    than planned at the slow corner (worst 532.4 ps against 200 ps, core_reset_t11 from stage 5 to
-    stage 6, whose clock pins arrive 1,055 ps apart), left 144 unchecked, and did not finish at
-    the fast corner (runs/top/plan/routed/check_clock_slow_excerpt.txt).
+    tree step. Up to 5960a30 the check estimated parasitics while the clocks were still ideal,
+    which leaves a clock net without wire, and it read arrivals over both source paths of the
+    generated clock; its figures of the aabf8ac run (113 of 377 segments worse, 144 unchecked,
+    runs/top/plan/routed) are not the tree's. On the tree of 4c7561d the mended check finds 363
+    of 377 segments over their planned clock cost at the slow corner (worst 454.6 ps against 200
+    ps) and 287 at the fast one (worst 395.7 ps against 142.4 ps), every one checked
+    (runs/top/plan/rebalanced/check_clock_*.txt).
 23. The top grid holds 428 M5 VDD shapes that reach no strap (for example at x 41 to 67 um,
     y 266 to 336 um). The stock IR-drop report of the final stage stopped on them (PSM-0069) on
     the plan run of aabf8ac, so that run has no final stamp and no GDS. The final stage now skips
