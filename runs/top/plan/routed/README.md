@@ -18,7 +18,9 @@ Checks run on 6_final.v and 6_final.spef (links.txt, compare.txt, check_clock.tx
   flit_1_0_w), 39 miss hold at the fast corner (worst -1,036.2 ps); predicted slack was 0 to 14 ps
   on every link (links.txt, columns p/d give predicted and measured minus predicted)
 - check_clock at the slow corner: 113 of 377 segments cost more clock than planned, 144 not
-  checked; the fast corner did not finish in this session
+  checked; the fast corner did not finish in this session. These figures are not the tree's:
+  the script of that time estimated parasitics while the clocks were ideal, so the tree had no
+  wire, and it mixed the generated clock's two source paths (mended in 7088425)
 - cell count: only credit_0_0_s is closed by both runs (owner 8 cells, plan 26); the bar cannot
   be judged on one link
 - not run: corridor comparison, equivalence on the routed netlist, mesh simulation, signoff DRC,
