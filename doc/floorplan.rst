@@ -213,6 +213,16 @@ early sink's pads are inserted at its own pin, and legalization scatters that st
 sites, so the padded paths grow by up to 440 ps. The tree is balanced, but its latency is more
 than twice the 1,800 ps that busplan planned with.
 
+The spread before padding comes mostly from the leaves beside the partitions' pins. With the
+chains alone on the placed plan run (``flow/top/raw_tree.tcl``), the 17 chain stages to
+``u_tile_1_1`` take 1,270 ps from the root buffer's output, and the leaf buffer below them takes
+another 1,207 ps. Every leaf of a partition hangs on the net of its last chain stage, which there
+drives 32 leaves and the partition pin, spread up to 200 um around the pin, so a BUFx24 drives a
+star net whose slew and wire the leaves pay for. A flop group at the end of its own chain sees no
+such net and arrives 1.7 ns earlier. The late leaves set the target to which 21,651 pads raise
+every other sink. A partition's leaves on a small tree of their own below its last chain stage,
+which keeps their common point there, would remove most of that spread; it was not built.
+
 A segment pays the 5% derate on both clock paths over the latency below the common point of its
 two flops, which on these chains lies at the last stage point that their paths share.
 The padding buffers scale differently from the chains between the corners, which leaves up to

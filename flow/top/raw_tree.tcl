@@ -1,0 +1,53 @@
+# the chains alone on a placed database (env DB), before padding: where the late sinks lose their time
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*]] {
+  if {![string match *SRAM* $lib]} { read_liberty $lib }
+}
+foreach lib {tile bank root} { read_liberty $::env(VIEWS)/${lib}_slow.lib }
+read_db $::env(DB)
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M6
+source [file join [file dirname [info script]] clock.tcl]
+foreach inst [[ord::get_db_block] getInsts] { if {[$inst isDoNotTouch] && [$inst getName] ne "clk_core_root"} { $inst setDoNotTouch 0 } }
+clock_tree clk_core_root BUFx12f_ASAP7_75t_R 150 32 200
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set rows {}
+foreach pin [concat [get_pins -quiet u_*/clk] [all_registers -edge_triggered -clock_pins]] {
+  set name [get_full_name $pin]
+  if {[regexp {^u_[^/]*/(clk_func|clk_test|hclk)$} $name]} continue
+  lappend rows [list $name [get_property $pin arrival_max_rise]]
+}
+set rows [lsort -real -decreasing -index 1 $rows]
+puts "sinks [llength $rows], latest [lindex $rows 0], earliest [lindex $rows end]"
+set histogram [dict create]
+foreach row $rows { dict incr histogram [expr {int([lindex $row 1] / 250) * 250}] }
+puts "arrival histogram (250 ps bins): [lsort -integer -stride 2 -index 0 $histogram]"
+proc show_path {name} {
+  global block
+  set iterm [$block findITerm $name]
+  set steps {}
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach candidate [$net getITerms] { if {[$candidate getIoType] eq "OUTPUT"} { set driver $candidate; break } }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set out_pin [get_pins [$driver getName]]
+    set fanout [expr {[llength [$net getITerms]] - 1}]
+    lappend steps [format "%s(%s,fo%d,%.0f)" [$inst getName] [[$inst getMaster] getName] $fanout [get_property $out_pin arrival_max_rise]]
+    if {[$inst getName] eq "clk_core_root"} break
+    set next ""
+    foreach input [$inst getITerms] { if {[$input getIoType] eq "INPUT" && [$input getSigType] ni {POWER GROUND} && [$input getNet] ne "NULL"} { set next $input; break } }
+    if {$next eq ""} break
+    set iterm $next
+  }
+  puts "$name: [join [lreverse $steps] { > }]"
+}
+foreach row [lrange $rows 0 4] { show_path [lindex $row 0] }
+foreach row [lrange $rows end-2 end] { show_path [lindex $row 0] }
+set mid [expr {[llength $rows] / 2}]
+show_path [lindex [lindex $rows $mid] 0]

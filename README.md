@@ -105,9 +105,12 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
    root view's 790 ps to the mux output. On the plan run of 4c7561d the chains reach the sinks
    between 1,484 and 3,316 ps, and padding every early sink at its own pin with BUFx2 cells, once
    before and once after legalization, inserts 21,651 of them and ends at 3,701 to 3,825 ps,
-   because legalization scatters each sink's stack of pads (runs/top/plan/rebalanced). A tree
-   within L would need fewer, stronger levels and padding placed with its branch rather than at
-   each sink. It was not built.
+   because legalization scatters each sink's stack of pads (runs/top/plan/rebalanced). Most of
+   the spread before padding is the leaves beside the partitions' pins: each partition's last
+   chain net drives up to 32 leaves and its pin as one star net, and a leaf below it takes up to
+   1,207 ps where a flop group's last stage takes 30 to 80 ps (runs/top/plan/rebalanced/raw_tree.txt).
+   The leaves on a small tree of their own below that stage, and padding placed with its branch
+   rather than at each sink, were not built.
 4. OpenROAD's global router takes no input guides, so busplan's `route.guide` does not steer it.
    The corridors are held by the FIXED planned cells along them, and each planned net's routed
    length is compared with its corridor after routing.
