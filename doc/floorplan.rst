@@ -219,7 +219,7 @@ chains alone on the placed plan run (``flow/top/raw_tree.tcl``), the 17 chain st
 another 1,207 ps. Every leaf of a partition hangs on the net of its last chain stage, which there
 drives 32 leaves and the partition pin, spread up to 200 um around the pin, so a BUFx24 drives a
 star net whose slew and wire the leaves pay for. A flop group at the end of its own chain sees no
-such net and arrives 1.7 ns earlier. The late leaves set the target to which 21,651 pads raise
+such net and arrives up to 1.9 ns earlier. The late leaves set the target to which 21,651 pads raise
 every other sink. A partition's leaves on a small tree of their own below its last chain stage,
 which keeps their common point there, would remove most of that spread; it was not built.
 
