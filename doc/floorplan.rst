@@ -220,8 +220,13 @@ another 1,207 ps. Every leaf of a partition hangs on the net of its last chain s
 drives 32 leaves and the partition pin, spread up to 200 um around the pin, so a BUFx24 drives a
 star net whose slew and wire the leaves pay for. A flop group at the end of its own chain sees no
 such net and arrives up to 1.9 ns earlier. The late leaves set the target to which 21,651 pads raise
-every other sink. A partition's leaves on a small tree of their own below its last chain stage,
-which keeps their common point there, would remove most of that spread; it was not built.
+every other sink. The leaves now hang on branch buffers (BUFx24) of up to six leaves each, one
+per 100 um cell, below the partition's last chain stage, which stays the common point of the
+segments at its ports. On the same placed database the latest sink before padding then arrives
+127 ps earlier and the first round of padding inserts 12,220 cells instead of 14,476, but a
+branch buffer still takes up to 492 ps over the wire from its chain stage
+(runs/top/plan/rebalanced/raw_tree_branches.txt). This tree has not been through the tree step
+or routing.
 
 A segment pays the 5% derate on both clock paths over the latency below the common point of its
 two flops, which on these chains lies at the last stage point that their paths share.

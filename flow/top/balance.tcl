@@ -65,11 +65,20 @@ proc ::balance_clock {tolerance cell step} {
       set branch [get_nets -of_objects $partition_pin]
       set branch_name [get_full_name $branch]
       set leaf_nets {}
+      set leaf_insts {}
       foreach load [get_pins -quiet -of_objects $branch -filter "direction == input"] {
         set load_inst [get_cells -of_objects $load]
         if {[string match clock_leaf_* [get_full_name $load_inst]]} {
-          lappend leaf_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $load_inst -filter "direction == output"]]]
+          lappend leaf_insts $load_inst
+        } elseif {[string match clock_branch_* [get_full_name $load_inst]]} {
+          set branch_out [get_nets -of_objects [get_pins -of_objects $load_inst -filter "direction == output"]]
+          foreach leaf_load [get_pins -quiet -of_objects $branch_out -filter "direction == input"] {
+            lappend leaf_insts [get_cells -of_objects $leaf_load]
+          }
         }
+      }
+      foreach load_inst $leaf_insts {
+        lappend leaf_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $load_inst -filter "direction == output"]]]
       }
       if {[llength $leaf_nets] == 0} continue
       set driver [get_pins -quiet -of_objects $branch -filter "direction == output"]

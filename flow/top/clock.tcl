@@ -155,8 +155,10 @@ proc ::clock_tree {root_name cell spacing group_size local_reach} {
     }
   }
 
-  # flops beside a partition port on leaves of that partition's last chain net
+  # flops beside a partition port on leaves below that partition's last chain net
+  set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
   set leaves 0
+  set branches 0
   set local_flops 0
   dict for {partition flops} $local {
     set chain_net [[[$block findInst $partition] findITerm clk] getNet]
@@ -173,22 +175,41 @@ proc ::clock_tree {root_name cell spacing group_size local_reach} {
         lappend groups [lrange $cell_flops $first [expr {$first + $group_size - 1}]]
       }
     }
+
+    # Leaves hung straight on the chain net made it a star of up to 33 loads over 400 um, and a
+    # leaf below it took up to 1.2 ns. They hang instead on branch buffers of up to six leaves
+    # each, one per 100 um cell, so that every leaf is one level deeper and the chain net's driver
+    # stays the common point of the segments at the partition's ports.
+    set by_area [dict create]
     foreach members $groups {
-      set net [clock_buffer $block $master clock_leaf_${partition}_$leaves clock_leaf_${partition}_net_$leaves \
-        $chain_net {*}[centroid $members]]
-      foreach member $members {
-        set term [lindex $member 2]
-        $term disconnect
-        $term connect $net
-        incr local_flops
+      lassign [centroid $members] x y
+      dict lappend by_area "[expr {$x / (100 * $dbu)}],[expr {$y / (100 * $dbu)}]" $members
+    }
+    dict for {key area_groups} $by_area {
+      for {set first 0} {$first < [llength $area_groups]} {incr first 6} {
+        set cluster [lrange $area_groups $first [expr {$first + 5}]]
+        set points {}
+        foreach members $cluster { lappend points [centroid $members] }
+        set branch_net [clock_buffer $block $strong clock_branch_${partition}_$branches \
+          clock_branch_${partition}_net_$branches $chain_net {*}[centroid $points]]
+        incr branches
+        foreach members $cluster {
+          set net [clock_buffer $block $master clock_leaf_${partition}_$leaves clock_leaf_${partition}_net_$leaves \
+            $branch_net {*}[centroid $members]]
+          foreach member $members {
+            set term [lindex $member 2]
+            $term disconnect
+            $term connect $net
+            incr local_flops
+          }
+          incr leaves
+        }
       }
-      incr leaves
     }
   }
 
   # a chain buffer at a branch point, or ahead of a partition pin with its leaves, gets the
   # largest buffer; the partition pins' load cost 220 ps on the last stage with BUFx12f
-  set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
   set upsized 0
   foreach inst [$block getInsts] {
     if {![string match clock_chain_* [$inst getName]]} continue
@@ -208,7 +229,7 @@ proc ::clock_tree {root_name cell spacing group_size local_reach} {
   global_connect
   puts "clock: [llength $chains] chains of $longest stages ($count buffers, $upsized upsized) to [dict size $pins] partition pins\
     and $group flop groups; $local_flops flops on $leaves leaves beside their partition's pin;\
-    $removed stock tree buffers removed"
+    $removed stock tree buffers removed; $branches branch buffers above the leaves"
 }
 
 # a placed clock buffer driven from a net, at a point in dbu; returns the net it drives
