@@ -109,8 +109,10 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
    the spread before padding is the leaves beside the partitions' pins: each partition's last
    chain net drives up to 32 leaves and its pin as one star net, and a leaf below it takes up to
    1,207 ps where a flop group's last stage takes 30 to 80 ps (runs/top/plan/rebalanced/raw_tree.txt).
-   The leaves on a small tree of their own below that stage, and padding placed with its branch
-   rather than at each sink, were not built.
+   Since 760f2fa the leaves hang on branch buffers of up to six leaves each, which moved the
+   latest sink 127 ps earlier on the placed plan run, but a branch buffer still takes up to 492 ps
+   over its wire; that tree has not been through the tree step or routing. Chains with fewer,
+   stronger stages and padding placed with its branch rather than at each sink were not built.
 4. OpenROAD's global router takes no input guides, so busplan's `route.guide` does not steer it.
    The corridors are held by the FIXED planned cells along them, and each planned net's routed
    length is compared with its corridor after routing.
