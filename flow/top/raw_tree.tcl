@@ -11,6 +11,8 @@ set_wire_rc -clock -layer M6
 source [file join [file dirname [info script]] clock.tcl]
 foreach inst [[ord::get_db_block] getInsts] { if {[$inst isDoNotTouch] && [$inst getName] ne "clk_core_root"} { $inst setDoNotTouch 0 } }
 clock_tree clk_core_root BUFx12f_ASAP7_75t_R 150 32 200
+
+# clocks propagated first, since the estimate leaves the nets of an ideal clock without wire
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
