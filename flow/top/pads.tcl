@@ -1,15 +1,7 @@
 # padding cells on every clock sink's path, from a tree step database (env DB)
-set platform $::env(FLOW_HOME)/platforms/asap7
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*]] {
-  if {![string match *SRAM* $lib]} { read_liberty $lib }
-}
-foreach lib {tile bank root} { read_liberty $::env(VIEWS)/${lib}_slow.lib }
-read_db $::env(DB)
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M6
-estimate_parasitics -placement
+source [file join [file dirname [info script]] load_slow.tcl]
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set block [ord::get_db_block]
 proc path_insts {iterm} {
   set out {}

@@ -1,13 +1,5 @@
 # the chains alone on a placed database (env DB), before padding: where the late sinks lose their time
-set platform $::env(FLOW_HOME)/platforms/asap7
-foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib*]] {
-  if {![string match *SRAM* $lib]} { read_liberty $lib }
-}
-foreach lib {tile bank root} { read_liberty $::env(VIEWS)/${lib}_slow.lib }
-read_db $::env(DB)
-read_sdc $::env(SDC)
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M6
+source [file join [file dirname [info script]] load_slow.tcl]
 source [file join [file dirname [info script]] clock.tcl]
 foreach inst [[ord::get_db_block] getInsts] { if {[$inst isDoNotTouch] && [$inst getName] ne "clk_core_root"} { $inst setDoNotTouch 0 } }
 clock_tree clk_core_root BUFx12f_ASAP7_75t_R 150 32 200
