@@ -74,7 +74,7 @@ open (see Known issues).
 | busplan on the full-size floorplan | run; every link timed to close, 52 open for their credit loops; replayed, placed and routed | root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 59,681 repeaters since the per-corner budgets (56,404 at eb604f1); 1,995 s on 14 threads in `make top-plan` at 4c7561d (567 s at eb604f1); R10 re-timing met on all three masters (runs/top/plan/README.md, runs/top/plan/rebalanced) |
 | nominal and owner's runs at full size on arrangement A | owner's routed, extracted and timed flat; nominal through the tree step | owner's (aabf8ac): 3,252 stage flops, setup -1,271 ps and hold +3.8 ps after the tree, first global route 0 overflow, detailed route 4 violations (2 shorts to VDD on M5); flat timing after routing: 54 of 55 links miss setup at the slow corner (worst -2,135.5 ps, cfg_req), 22 miss hold at the fast corner (worst -641.6 ps), walker 0 failures (runs/top/owner/README.md); nominal (1df9e4e): setup -5,116 ps after the tree (unstaged root bus), hold met (runs/top/nominal/README.md) |
 | plan run routed and extracted (plan of cab64e1, flow of aabf8ac) | run, does not close | detailed route 3 violations (VDD on M5 at the owner's spot), 0 overflow; flat timing: 51 of 55 buses miss setup at the slow corner (worst -1,223.5 ps), 39 miss hold at the fast corner (worst -1,036.2 ps), against 0 to 14 ps predicted; the tree step's repair removed 1,972 buffers; final report stops on PSM-0069, no GDS or signoff DRC; nominal global route overflows by 53,504 at the root (runs/top/plan/routed/README.md) |
-| plan run at 4c7561d (planned cells held through the tree step's setup repair, sinks balanced again after legalization) | through global routing | tree 3,701 to 3,825 ps below the mux with 21,651 padding buffers; after the tree step setup -666.5 ps (host_req_ready) on 7,502 endpoints and hold -179.5 ps; global route 0 overflow, 4,499,445 um; check_clock: 363 of 377 segments over their planned clock cost at slow, 287 at fast; detailed routing had not ended at this commit (runs/top/plan/rebalanced) |
+| plan run at 4c7561d (planned cells held through the tree step's setup repair, sinks balanced again after legalization) | through global routing | tree 3,701 to 3,825 ps below the mux with 21,651 padding buffers; after the tree step setup -666.5 ps (host_req_ready) on 7,502 endpoints and hold -179.5 ps; global route 0 overflow, 4,499,445 um; check_clock: 363 of 377 segments over their planned clock cost at slow, 287 at fast; detailed routing stopped in its second pass after a first pass of 94 min that left 8,897 violations, so no routed figures (runs/top/plan/rebalanced) |
 | zero setup and hold violations on planned links at both corners, no new DRC, no overflow, other paths no worse, 15% fewer cells than the owner's script | open | not measured |
 | arrangement B and the netlist drop | open | not started |
 

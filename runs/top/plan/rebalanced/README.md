@@ -48,3 +48,10 @@ and 16.6 GB.
 The placement (3_place.odb) is in placement.png.
 
 Global route: 0 overflow, 4,499,445 um, 18 min in all and 25.3 GB.
+
+Detailed routing did not finish. Its first pass ended with 8,897 violations after 94 min on 14
+threads (partly beside two CI runs), at 31.5 GB, and the run was stopped a third of the way
+through the second pass (5,740 violations). This run therefore has no routed database,
+extraction, flat timing, walker or corridor comparison; the tree step's database and the
+placement are the ones measured above. The first pass of the aabf8ac run is not in its record,
+so the two cannot be compared.
