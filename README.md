@@ -67,7 +67,7 @@ open (see Known issues).
 | equivalence check (R14) | met on cases and on the replayed full-size netlist | 30 cases as expected at ea42c6a (`make equiv-cases`), open links with stages included; full-size synthetic netlist of 55,383 cells proved in 62 to 68 s; the replayed netlist of the plan run (4c7561d) equal to the original with its planned stages, 3,835 bits in 26 s (runs/top/plan/rebalanced) |
 | reach of one buffered wire (R7, R9) | measured | 750 um (M4) and 858 um (M7) at P = 750 ps, slow corner with the derate (doc/flow.rst, flow/reach/reach.csv) |
 | partition cell counts against the estimates | recorded, not met | tile 22,827 (16,000), bank 5,271 (11,000), root 1,777 (10,000); arrangement A 199,402 against 171,000 (doc/spec.rst, Synthesis results) |
-| P, the masters and their abstracts | P met, views written | P = 750 ps (da87a64); rebuilt from the committed configuration at 29450ac: tile 27,033 instances at 65%, setup +0.7 ps, hold +12.2 ps; bank 9,807 at 37%, +16.9 / +9.6 ps; root 3,674 at 33%, +21.1 / +13.2 ps (runs/masters/README.md) |
+| P, the masters and their abstracts | P met, views written | P = 750 ps (da87a64); rebuilt from the committed configuration at 29450ac, and again on a new machine at 2ee7b9a with the same figures: tile 27,033 instances at 65%, setup +0.7 ps, hold +12.2 ps; bank 9,807 at 37%, +16.9 / +9.6 ps; root 3,674 at 33%, +21.1 / +13.2 ps (runs/masters/README.md) |
 | sign-off of the masters at P | partial | every layout, timing and deck check that ran passes on all three masters (configuration 4a0e856, runs/signoff/README.md); open: clock drivers on all three, the root's gate simulation, the bank's mutant score (24 of 30 against 85%) |
 | arrangement A floorplan at the measured reach | built | R = 750 um, die 2903.5 x 2440.3 um, 31,723 rows, 89 blockages (cc48aed); link lengths 0.64 to 2.27 R, root bus 3.25 to 3.28 R (doc/floorplan.rst) |
 | top-level clock tree | built, over the planned latency | shared chains every 150 um on M6 and M7, padded to the latest sink (1df9e4e, aabf8ac), padded again after legalization (6c9d710): owner's run 2,686 to 2,711 ps below the mux at the slow corner, plan run 3,265 to 3,294 ps (aabf8ac) and 3,701 to 3,825 ps with 21,651 padding buffers (4c7561d), against the SDC's 1,800 (doc/floorplan.rst, Clock tree) |
@@ -75,7 +75,7 @@ open (see Known issues).
 | nominal and owner's runs at full size on arrangement A | owner's routed, extracted and timed flat; nominal through the tree step | owner's (aabf8ac): 3,252 stage flops, setup -1,271 ps and hold +3.8 ps after the tree, first global route 0 overflow, detailed route 4 violations (2 shorts to VDD on M5); flat timing after routing: 54 of 55 links miss setup at the slow corner (worst -2,135.5 ps, cfg_req), 22 miss hold at the fast corner (worst -641.6 ps), walker 0 failures (runs/top/owner/README.md); nominal (1df9e4e): setup -5,116 ps after the tree (unstaged root bus), hold met (runs/top/nominal/README.md) |
 | plan run routed and extracted (plan of cab64e1, flow of aabf8ac) | run, does not close | detailed route 3 violations (VDD on M5 at the owner's spot), 0 overflow; flat timing: 51 of 55 buses miss setup at the slow corner (worst -1,223.5 ps), 39 miss hold at the fast corner (worst -1,036.2 ps), against 0 to 14 ps predicted; the tree step's repair removed 1,972 buffers; final report stops on PSM-0069, no GDS or signoff DRC; nominal global route overflows by 53,504 at the root (runs/top/plan/routed/README.md) |
 | plan run at 4c7561d (planned cells held through the tree step's setup repair, sinks balanced again after legalization) | through global routing | tree 3,701 to 3,825 ps below the mux with 21,651 padding buffers; after the tree step setup -666.5 ps (host_req_ready) on 7,502 endpoints and hold -179.5 ps; global route 0 overflow, 4,499,445 um; check_clock: 363 of 377 segments over their planned clock cost at slow, 287 at fast; detailed routing stopped in its second pass after a first pass of 94 min that left 8,897 violations, so no routed figures (runs/top/plan/rebalanced) |
-| zero setup and hold violations on planned links at both corners, no new DRC, no overflow, other paths no worse, 15% fewer cells than the owner's script | open | not measured |
+| zero setup and hold violations on planned links at both corners, no new DRC, no overflow, other paths no worse, 15% fewer cells than the owner's script | open, missed | the routed plan run of aabf8ac misses setup on 51 and hold on 39 of 55 buses and has 3 detailed-route violations; the nominal run has no routed reference for other paths, and the count has one link closed by both runs (runs/top/plan/routed) |
 | arrangement B and the netlist drop | open | not started |
 
 ## Known issues
