@@ -1,30 +1,9 @@
 # padding cells on every clock sink's path, from a tree step database (env DB)
 source [file join [file dirname [info script]] load_slow.tcl]
+source [file join [file dirname [info script]] clock_drivers.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
-proc path_insts {iterm} {
-  set out {}
-  for {set depth 0} {$depth < 400} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} break
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate getIoType] eq "OUTPUT"} { set driver $candidate; break }
-    }
-    if {$driver eq ""} break
-    set inst [$driver getInst]
-    lappend out [$inst getName]
-    if {[$inst getName] eq "clk_core_root"} break
-    set next ""
-    foreach input [$inst getITerms] {
-      if {[$input getIoType] eq "INPUT" && [$input getSigType] ni {POWER GROUND} && [$input getNet] ne "NULL"} { set next $input; break }
-    }
-    if {$next eq ""} break
-    set iterm $next
-  }
-  return $out
-}
 set root_arrival [get_property [get_pins clk_core_root/A] arrival_max_rise]
 puts "root buffer input arrival $root_arrival"
 set histogram [dict create]
@@ -34,7 +13,7 @@ foreach pin [concat [get_pins -quiet u_*/clk] [all_registers -edge_triggered -cl
   if {[regexp {^u_[^/]*/(clk_func|clk_test|hclk)$} $name]} continue
   set iterm [$block findITerm $name]
   if {$iterm eq "NULL"} continue
-  set insts [path_insts $iterm]
+  set insts [lmap driver [clock_drivers $iterm] {[$driver getInst] getName}]
   set pads 0
   foreach inst $insts { if {[string match balance_buf_* $inst]} { incr pads } }
   dict incr histogram [expr {$pads / 5 * 5}]

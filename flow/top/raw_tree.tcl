@@ -1,6 +1,7 @@
 # the chains alone on a placed database (env DB), before padding: where the late sinks lose their time
 source [file join [file dirname [info script]] load_slow.tcl]
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] clock_drivers.tcl]
 foreach inst [[ord::get_db_block] getInsts] { if {[$inst isDoNotTouch] && [$inst getName] ne "clk_core_root"} { $inst setDoNotTouch 0 } }
 clock_tree clk_core_root BUFx12f_ASAP7_75t_R 150 32 200
 
@@ -21,23 +22,12 @@ foreach row $rows { dict incr histogram [expr {int([lindex $row 1] / 250) * 250}
 puts "arrival histogram (250 ps bins): [lsort -integer -stride 2 -index 0 $histogram]"
 proc show_path {name} {
   global block
-  set iterm [$block findITerm $name]
   set steps {}
-  for {set depth 0} {$depth < 100} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} break
-    set driver ""
-    foreach candidate [$net getITerms] { if {[$candidate getIoType] eq "OUTPUT"} { set driver $candidate; break } }
-    if {$driver eq ""} break
+  foreach driver [clock_drivers [$block findITerm $name]] {
     set inst [$driver getInst]
-    set out_pin [get_pins [$driver getName]]
-    set fanout [expr {[llength [$net getITerms]] - 1}]
-    lappend steps [format "%s(%s,fo%d,%.0f)" [$inst getName] [[$inst getMaster] getName] $fanout [get_property $out_pin arrival_max_rise]]
-    if {[$inst getName] eq "clk_core_root"} break
-    set next ""
-    foreach input [$inst getITerms] { if {[$input getIoType] eq "INPUT" && [$input getSigType] ni {POWER GROUND} && [$input getNet] ne "NULL"} { set next $input; break } }
-    if {$next eq ""} break
-    set iterm $next
+    set fanout [expr {[llength [[$driver getNet] getITerms]] - 1}]
+    lappend steps [format "%s(%s,fo%d,%.0f)" [$inst getName] [[$inst getMaster] getName] $fanout \
+      [get_property [get_pins [$driver getName]] arrival_max_rise]]
   }
   puts "$name: [join [lreverse $steps] { > }]"
 }
