@@ -145,96 +145,82 @@ up to 2 mm, with slews of 1.7 ns and arrivals of 3.4 to 5.4 ns at the slow corne
 run's placement. Its leaves for the owner's stage flops spread by another 1.5 ns.
 
 The stock tree is therefore built and then replaced (``flow/top/clock.tcl``, run after the tree
-in the clock tree step). Every partition clock pin and every group of top-level flops (at most 32
-flops of one 25 um cell) gets a chain of BUFx12f buffers every 150 um along the channels from
-``clk_core_root``, estimated on M6 and routed on M6 and M7. The chains follow one breadth-first
-search from the root, so their paths form a tree, and chains share the buffer at every stage
-point they have in common. A buffer at a branch point, or ahead of a partition pin, is a BUFx24.
-Every chain has the stage count of the longest one, and a short chain takes its extra stages
-back and forth at its end.
+in the clock tree step). The replacement has three parts, all of BUFx24 buffers, estimated on M6
+and routed on M6 and M7:
 
-Before the chains were shared, the root buffer drove 177 chains from one point and reached the
-first stage 417 ps after the mux output, and the last BUFx12f of a chain took 219 ps into its
-partition pin (owner's run). A 12-stage chain of BUFx12f takes 0.49 ps/um every 150 um on M6
-and 0.61 ps/um every 100 um on M5 at the slow corner (OpenSTA, wire RC of the platform's
-``setRC.tcl``). A flop whose output reaches a partition input
-through repeaters only, and which lies within 200 um of that partition's clock pin, hangs on a
-leaf of that partition's chain instead, so that the segment between them shares the chain up to
-the leaf. Failing that, a flop whose input comes from a partition output through repeaters only
-hangs on that partition's chain under the same distance rule. A single stage flop between two
-partitions therefore takes its sink's chain when it lies near both. The stock tree's buffers and
-its dummy loads (``clkload``) are then removed, and ``flow/top/balance.tcl`` pads every early sink
-with BUFx2 buffers to the latest one at the slow corner. A partition's branch (its chain net with
-the pin and its leaves) is padded ahead of the chain net as a whole, so that the padding stays
-above the common point of the segments at that partition's ports, and only the spread between
-the pin and the leaves is taken up below it, ahead of each leaf buffer or at the pin. The stock
-repair follows.
+* a trunk from ``clk_core_root`` to a buffer beside every partition clock pin,
+* taps from the trunk to a leaf buffer over every group of top-level flops (at most 32 flops of
+  one 25 um cell),
+* below each partition's pin buffer, a local tree to the leaves of the flops beside that
+  partition's ports.
 
-The reach was 150 um until busplan's full-size plan showed that the two end stages of a 670 um
-link, each held within 150 um of its partition's pin, leave a middle segment that misses setup
-by about 400 ps (flit_0_1_e). At 200 um a leaf can lie up to about 150 ps below the chain net,
-which busplan takes as its local latency (``--local-latency 150`` in ``flow/top.mk``).
+Each part follows one breadth-first search over the free channel grid (10 um cells), so its
+paths form one Steiner tree. Buffers are placed from the targets up: a buffer goes where its net
+would otherwise reach a load more than 150 um away, hold more than 450 um of wire or drive more
+than eight loads. A tap is buffered where it leaves the trunk, so that the trunk nets carry no
+tap wire. BUFx24 takes the same input capacitance as BUFx12f (2.19 fF in the slow Liberty), so
+its stronger drive costs the stage above nothing. A flop whose output reaches a partition input
+through repeaters only, and which lies within 200 um of that partition's clock pin, hangs on
+that partition's local tree, so that the segment between them has its common point at the pin
+buffer's net. Failing that, a flop whose input comes from a partition output through repeaters
+only hangs there under the same distance rule. The stock tree's buffers and its dummy loads
+(``clkload``) are then removed.
 
-.. list-table:: Built trees (placement parasitics)
+The local reach was 150 um until busplan's full-size plan showed that the two end stages of a
+670 um link, each held within 150 um of its partition's pin, leave a middle segment that misses
+setup by about 400 ps (flit_0_1_e). busplan takes the latency below the pin buffer's net as
+150 ps (``--local-latency 150`` in ``flow/top.mk``).
+
+The targets are reached after different numbers of stages, from one beside the root to over
+twenty at the far tiles, so ``flow/top/balance.tcl`` pads the early ones with BUFx2 cells to the
+latest sink's arrival at the slow corner. Every input pin of the tree is a node that needs as
+much delay as its earliest sink below, and each node gets a stack of pads for what its need
+exceeds the padding above it, from the root down. A subtree of early sinks therefore shares one
+stack at its top, above the common point of the segments inside it. A stack's count is its need
+over 40 ps, the largest delay of one pad, so that stacks fall short rather than overshoot, and
+the passes that follow fill in. A stack's pads are placed in a line ahead of their pin. The sinks
+are balanced once before and once after legalization, to the same target, and in the second
+round every pass is legalized before the next estimate, and a sink later than the target loses
+pads of its own stack again. The stock repair follows.
+
+.. list-table:: Tree step of the plan run (slow corner, placement parasitics, ps below ``clk_core_o``)
    :header-rows: 1
 
-   * - run
-     - sinks
-     - slow corner (ps below ``clk_core_o``)
-     - fast corner (ps)
-   * - nominal
-     - 12 partition pins
-     - 2573 to 2596
-     - 1705 to 1738
-   * - owner's
-     - 12 pins, 3,252 flops in 148 groups
-     - 2906 to 2930
-     - 1744 to 1974
+   * - tree
+     - sinks before padding
+     - pads
+     - sinks after the tree step
+   * - shared chains, padding at every sink (4c7561d)
+     - 1,484 to 3,316
+     - 21,651
+     - 3,701 to 3,825
+   * - buffered tree, padding from the root down
+     - 917 to 2,766
+     - 10,502
+     - 2,744 to 2,797
 
-These figures are from chains every 100 um on M5 without sharing (b61d380). With the shared
-chains of 1df9e4e the owner's run balances to 2,686 to 2,711 ps before legalization, and its
-sinks spread over 2,720 to 2,980 ps after it. The plan run of aabf8ac, with 10,272 sinks,
-balances to 3,265 to 3,294 ps. Its branch stages, with fanouts of 4 to 15, take 95 to 165 ps
-where a lone 150 um stage takes 73 ps.
+The earlier tree gave every partition pin and every flop group a chain of BUFx12f every 150 um,
+shared per stage point, with the stage count of the longest chain. Its branch points drove up
+to 22 diverging stages, which took 95 to 165 ps where a lone stage takes 73 ps, and each
+partition's leaves hung on the partition's last chain net as a star of up to 33 loads over
+400 um, below which a leaf took up to 1.2 ns. Padding each early sink at its own pin then needed
+stacks of 30 to 85 pads on every sink, which legalization scattered over free sites in the
+crowded channels and made up to 440 ps slower. Stacks placed in a line still moved up to 180 ps
+in legalization where they lay beside the root, which the second round takes back out.
 
-The balancing's figures above are the network latency of ``clk_core`` below the mux output ``clk_core_o``,
-which the root's view reaches about 790 ps after ``clk_func`` at the slow corner. The arrivals
-that the balancing reads exclude that source latency: on the plan run of 4c7561d their latest
-value equals the network latency of OpenSTA's ``report_clock_latency`` (3,825.3 ps), and the
-root buffer's input arrives at 198 ps. Up to 4c7561d these figures were read as counted from
-``clk_func`` and 790 ps was taken off them, which understated the latency below the mux by that
-much (1,900 ps for the owner's run and 2,480 ps for the plan run of aabf8ac).
+A 150 um stage of BUFx12f takes 0.49 ps/um on M6 and M7 at the slow corner, against 0.61 ps/um
+every 100 um on M5 (OpenSTA, wire RC of the platform's ``setRC.tcl``). The farthest tile lies
+about 2.7 mm of channel from the root, which with the stages that its branch points add gives
+the latest sink. A segment pays the 5% derate on both clock paths over the latency below the
+common point of its two flops. The pads scale differently from the wire-dominated trunk between
+the corners, which leaves spread at the fast corner that the hold repair takes up.
 
-The plan run of 4c7561d balances once more after legalization. Its chains reach the sinks between
-1,484 and 3,316 ps, the first round of padding brings them within 29 ps, legalization spreads
-them to 3,252 to 3,690 ps, and the second round ends at 3,701 to 3,825 ps after legalization.
-The two rounds insert 21,651 BUFx2 cells, and every sink has 30 to 85 of them on its path. Each
-early sink's pads are inserted at its own pin, and legalization scatters that stack over free
-sites, so the padded paths grow by up to 440 ps. The tree is balanced, but its latency is more
-than twice the 1,800 ps that busplan planned with.
-
-The spread before padding comes mostly from the leaves beside the partitions' pins. With the
-chains alone on the placed plan run (``flow/top/raw_tree.tcl``), the 17 chain stages to
-``u_tile_1_1`` take 1,270 ps from the root buffer's output, and the leaf buffer below them takes
-another 1,207 ps. Every leaf of a partition hangs on the net of its last chain stage, which there
-drives 32 leaves and the partition pin, spread up to 200 um around the pin, so a BUFx24 drives a
-star net whose slew and wire the leaves pay for. A flop group at the end of its own chain sees no
-such net and arrives up to 1.9 ns earlier. The late leaves set the target to which 21,651 pads raise
-every other sink. The leaves now hang on branch buffers (BUFx24) of up to six leaves each, one
-per 100 um cell, below the partition's last chain stage, which stays the common point of the
-segments at its ports. On the same placed database the latest sink before padding then arrives
-127 ps earlier and the first round of padding inserts 12,220 cells instead of 14,476, but a
-branch buffer still takes up to 492 ps over the wire from its chain stage
-(runs/top/plan/rebalanced/raw_tree_branches.txt). This tree has not been through the tree step
-or routing.
-
-A segment pays the 5% derate on both clock paths over the latency below the common point of its
-two flops, which on these chains lies at the last stage point that their paths share.
-The padding buffers scale differently from the chains between the corners, which leaves up to
-230 ps of spread at the fast corner.
-
-The top-level SDCs give ``clk_core`` a network latency of 1,800 ps (``set_clock_latency``),
-which busplan takes as the planned latency below the clock mux output.
+The balancing's figures are the network latency of ``clk_core`` below the mux output
+``clk_core_o``, which the root's view reaches about 790 ps after ``clk_func`` at the slow corner.
+The arrivals that the balancing reads exclude that source latency: their latest value equals
+the network latency of OpenSTA's ``report_clock_latency``. The top-level SDCs give ``clk_core``
+a network latency of 1,800 ps (``set_clock_latency``), which busplan takes as the planned
+latency below the clock mux output, so the tree is still about 1,000 ps over the plan.
 
 Owner's staging
 ===============

@@ -75,6 +75,7 @@ top-empty: top-floorplan
 # and are legalized into the channels, and the skew fell to about 400 ps. The stock IR-drop
 # report of the final stage is left out, because it stopped on 428 M5 VDD shapes of the top grid
 # that reach no strap (PSM-0069, plan run of aabf8ac) before the final stage's stamp.
+# The final stage merges the masters' routed layouts into the top's GDS.
 define top_config
 	mkdir -p $(TOP_BUILD)/$(1)
 	printf '%s\n' \
@@ -103,6 +104,7 @@ define top_config
 	  'export PRE_GLOBAL_ROUTE_TCL = $(CURDIR)/flow/top/legalize.tcl' \
 	  'export PWR_NETS_VOLTAGES =' \
 	  'export GND_NETS_VOLTAGES =' \
+	  'export ADDITIONAL_GDS = $(foreach m,tile bank root,$(call TOP_MASTER_RUN,$(m))/6_final.gds)' \
 	  > $(TOP_BUILD)/$(1)/config.mk
 endef
 

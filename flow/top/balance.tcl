@@ -1,32 +1,66 @@
-# On this die the stock tree delivers clk_core to the partitions' clock pins and to the stage
-# flops several hundred ps apart: with a dozen partition pins spread over 2.9 mm its H-tree stops
-# at one level and reaches each pin over a long repaired wire. Every sink here is balanced to the
-# latest one at the slow corner by buffer chains ahead of the early branches. Partition pins are
+# The tree of flow/top/clock.tcl reaches its sinks after different numbers of stages, from one
+# beside the root to over twenty at the far partitions. Every sink here is balanced to the latest
+# one at the slow corner by stacks of pads ahead of the early subtrees. Partition pins are
 # balanced at the pin, not at the partitions' internal registers, because every port budget is
 # counted from the partition's clock pin.
 source [file join [file dirname [info script]] clock.tcl]
 
 # insert_buffer stops OpenROAD with a segmentation fault on this database, so each delay buffer
-# is put in front of its load through odb
-proc ::pad_pin {block name cell} {
+# is put in front of its load through odb, offset to the left of the pin by offset dbu: a stack's
+# pads go in a line, in the order of the chain, so that legalization moves them little. Stacked on
+# one point they were scattered, and on the buffered tree legalization then moved
+# the latest sink up by 230 ps.
+proc ::pad_pin {block name cell offset} {
   global balance_count
   set iterm [$block findITerm $name]
   set box [$iterm getBBox]
   set net [clock_buffer $block [[ord::get_db] findMaster $cell] balance_buf_$balance_count \
     balance_net_$balance_count [$iterm getNet] \
-    [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    [expr {max(0, ([$box xMin] + [$box xMax]) / 2 - $offset)}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   incr balance_count
   $iterm disconnect
   $iterm connect $net
 }
 
-proc ::balance_clock {tolerance cell step} {
+# a stack's pads directly ahead of an input pin, up to count of them, taken out again; returns
+# how many were
+proc ::unpad_pin {block name count} {
+  set iterm [$block findITerm $name]
+  set removed 0
+  while {$removed < $count} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate getIoType] eq "OUTPUT"} { set driver $candidate }
+    }
+    if {$driver eq "" || [llength [$net getITerms]] != 2} break
+    set pad [$driver getInst]
+    if {![string match balance_buf_* [$pad getName]]} break
+    set upstream [[$pad findITerm A] getNet]
+    $iterm disconnect
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $net
+    $iterm connect $upstream
+    incr removed
+  }
+  return $removed
+}
+
+# Pads sinks to a target arrival in up to passes rounds: the given target, or else the latest
+# sink's arrival in the first round; returns the target. A sink that a round's pads, or their
+# legalization, made later than the target loses pads of its own stack again. With legalize set,
+# every round's pads are legalized before the next estimate, so that each round sees where they
+# stand. Padded up to the latest sink of each round instead, the sinks crept up by 12 ps a round
+# on single pads that overshot, and legalization of stacks of up to 60 pads in crowded channels
+# moved the latest sink up by 180 ps.
+proc ::balance_clock {tolerance cell step passes legalize {target ""}} {
   global balance_count
   if {![info exists balance_count]} { set balance_count 0 }
   set block [ord::get_db_block]
+  set width [[[ord::get_db] findMaster $cell] getWidth]
   set_propagated_clock [all_clocks]
 
-  for {set pass 1} {$pass <= 8} {incr pass} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
     estimate_parasitics -placement
     set seen [dict create]
     set sinks {}
@@ -45,127 +79,89 @@ proc ::balance_clock {tolerance cell step} {
       set latest [expr {max($latest, $value)}]
       set earliest [expr {min($earliest, $value)}]
     }
+    if {$target eq ""} { set target $latest }
     set order [lsort -real -stride 2 -index 1 $arrival]
-    puts [format "balance: pass %d, %d sinks, %.1f to %.1f ps, earliest %s" $pass [llength $sinks] $earliest $latest [lindex $order 0]]
-    if {$latest - $earliest <= $tolerance} break
+    puts [format "balance: pass %d, %d sinks, %.1f to %.1f ps against %.1f, earliest %s, latest %s" $pass \
+      [llength $sinks] $earliest $latest $target [lindex $order 0] [lindex $order end-1]]
+    if {$earliest >= $target - $tolerance && $latest <= $target + $tolerance} break
 
-    # a net whose every load is a sink is padded at its driver for its latest sink; on a net
-    # that also feeds other branches each early sink is padded at its own pin
-    set leaves [dict create]
+    # Every input pin on the tree, the sinks' own included, is a node that can be padded, and
+    # needs as much as its earliest sink below. Each node is padded for what its need exceeds
+    # the padding above it, from the root down, so that a subtree of early sinks shares one
+    # stack of pads at its top, above the common point of the segments within it. Padding at
+    # every sink's own pin took 21,651 pads on the plan run of 4c7561d. step is the largest delay
+    # that one pad adds at the slow corner, so a stack falls short of its need rather than
+    # overshoots it, and the next pass fills in: with the typical 30 ps as step, stacks of 60 pads
+    # overshot by up to 280 ps and moved the latest sink up in every pass.
+    set need [dict create]
+    set above [dict create]
     dict for {name value} $arrival {
-      dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $name]]] $name
-    }
-    set inserted 0
-
-    # A partition's chain net also feeds the leaves of the flops beside its ports, and the
-    # segments at those ports have their common point on that net. The branch is padded ahead of
-    # the net as a whole, so that the padding stays above the common point.
-    set covered [dict create]
-    foreach partition_pin [get_pins -quiet u_*/clk] {
-      set branch [get_nets -of_objects $partition_pin]
-      set branch_name [get_full_name $branch]
-      set leaf_nets {}
-      set leaf_insts {}
-      foreach load [get_pins -quiet -of_objects $branch -filter "direction == input"] {
-        set load_inst [get_cells -of_objects $load]
-        if {[string match clock_leaf_* [get_full_name $load_inst]]} {
-          lappend leaf_insts $load_inst
-        } elseif {[string match clock_branch_* [get_full_name $load_inst]]} {
-          set branch_out [get_nets -of_objects [get_pins -of_objects $load_inst -filter "direction == output"]]
-          foreach leaf_load [get_pins -quiet -of_objects $branch_out -filter "direction == input"] {
-            lappend leaf_insts [get_cells -of_objects $leaf_load]
+      set deficit [expr {$target - $value}]
+      set node $name
+      set iterm [$block findITerm $name]
+      while {$node ne ""} {
+        if {[dict exists $need $node]} {
+          # the path above is known: carry the smaller need up it
+          while {$node ne "" && [dict get $need $node] > $deficit} {
+            dict set need $node $deficit
+            set node [dict get $above $node]
+          }
+          break
+        }
+        dict set need $node $deficit
+        set up ""
+        set driver ""
+        if {[$iterm getNet] ne "NULL"} {
+          foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate getIoType] eq "OUTPUT"} { set driver $candidate; break }
           }
         }
-      }
-      foreach load_inst $leaf_insts {
-        lappend leaf_nets [get_full_name [get_nets -of_objects [get_pins -of_objects $load_inst -filter "direction == output"]]]
-      }
-      if {[llength $leaf_nets] == 0} continue
-      set driver [get_pins -quiet -of_objects $branch -filter "direction == output"]
-      if {[llength $driver] != 1} continue
-      set driver_inst [get_cells -of_objects $driver]
-      set driver_input [get_pins -quiet -of_objects $driver_inst -filter "direction == input"]
-      if {[llength $driver_input] != 1 || [get_full_name $driver_inst] eq "clk_core_root"} continue
-      set group_latest -1e9
-      foreach net [concat [list $branch_name] $leaf_nets] {
-        if {![dict exists $leaves $net]} continue
-        foreach name [dict get $leaves $net] { set group_latest [expr {max($group_latest, [dict get $arrival $name])}] }
-      }
-      set deficit [expr {$latest - $group_latest}]
-      if {$deficit > $tolerance} {
-        for {set i 0} {$i < max(1, int($deficit / $step))} {incr i} {
-          pad_pin $block [get_full_name $driver_input] $cell
-          incr inserted
-        }
-      } else {
-        set deficit 0
-      }
-      foreach net [concat [list $branch_name] $leaf_nets] { dict set covered $net $deficit }
-    }
-
-    dict for {net pins} $leaves {
-      if {[dict exists $covered $net]} {
-        # within a padded branch a leaf is padded ahead of its buffer and the partition pin at
-        # the pin, for the spread between them only
-        set deficit [dict get $covered $net]
-        set net_latest -1e9
-        foreach name $pins { set net_latest [expr {max($net_latest, [dict get $arrival $name])}] }
-        set driver_inst [get_cells -of_objects [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]]
-        if {[string match clock_leaf_* [get_full_name $driver_inst]]} {
-          set own [expr {$latest - $net_latest - $deficit}]
-          set targets [get_full_name [get_pins -of_objects $driver_inst -filter "direction == input"]]
-        } else {
-          set own 0
-          set targets {}
-          foreach name $pins {
-            if {[string match u_*/clk $name]} {
-              set own [expr {$latest - [dict get $arrival $name] - $deficit}]
-              set targets $name
+        if {$driver ne "" && [[$driver getInst] getName] ne "clk_core_root"} {
+          foreach input [[$driver getInst] getITerms] {
+            if {[$input getIoType] eq "INPUT" && [$input getSigType] ni {POWER GROUND} && [$input getNet] ne "NULL"} {
+              set iterm $input
+              set up [[$driver getInst] getName]/[[$input getMTerm] getName]
+              break
             }
           }
         }
-        if {$own > $tolerance} {
-          for {set i 0} {$i < max(1, int($own / $step))} {incr i} {
-            pad_pin $block $targets $cell
-            incr inserted
-          }
-        }
-        continue
-      }
-      set net_latest -1e9
-      foreach name $pins { set net_latest [expr {max($net_latest, [dict get $arrival $name])}] }
-      set loads [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]
-      set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
-      set driver_input {}
-      if {[llength $driver] == 1} {
-        set driver_inst [get_cells -of_objects $driver]
-        set driver_input [get_pins -quiet -of_objects $driver_inst -filter "direction == input"]
-        if {[get_full_name $driver_inst] eq "clk_core_root"} { set driver_input {} }
-      }
-      set sinks_only [expr {[llength $loads] == [llength $pins]}]
-      set pad_driver [expr {$sinks_only && [llength $driver_input] == 1}]
-      set deficit 0
-      if {$pad_driver && $latest - $net_latest > $tolerance} {
-        set deficit [expr {$latest - $net_latest}]
-        for {set i 0} {$i < max(1, int($deficit / $step))} {incr i} {
-          pad_pin $block [get_full_name $driver_input] $cell
-          incr inserted
-        }
-      }
-      foreach name $pins {
-        set own [expr {$latest - [dict get $arrival $name] - $deficit}]
-        if {$own <= $tolerance || ($deficit == 0 && $pad_driver)} continue
-        if {![string match u_* $name] && $sinks_only} continue
-        for {set i 0} {$i < max(1, int($own / $step))} {incr i} {
-          pad_pin $block $name $cell
-          incr inserted
-        }
+        dict set above $node $up
+        set node $up
       }
     }
+    set depth [dict create]
+    dict for {node up} $above {
+      set d 0
+      for {set n $up} {$n ne ""} {set n [dict get $above $n]} { incr d }
+      dict set depth $node $d
+    }
+    set done [dict create]
+    set inserted 0
+    set removed 0
+    set stacks 0
+    foreach {node d} [lsort -integer -stride 2 -index 1 $depth] {
+      set up [dict get $above $node]
+      set base [expr {$up eq "" ? 0.0 : [dict get $done $up]}]
+      set pad [expr {[dict get $need $node] - $base}]
+      if {$pad > $tolerance} {
+        set count [expr {max(1, int($pad / $step))}]
+        for {set i 0} {$i < $count} {incr i} { pad_pin $block $node $cell [expr {($count - $i) * $width}] }
+        incr inserted $count
+        incr stacks
+        set base [expr {$base + $count * $step}]
+      } elseif {$pad < -$tolerance} {
+        set count [unpad_pin $block $node [expr {max(1, int(-$pad / $step))}]]
+        incr removed $count
+        set base [expr {$base - $count * $step}]
+      }
+      dict set done $node $base
+    }
     global_connect
-    puts "balance: pass $pass inserted $inserted buffers"
-    if {$inserted == 0} break
+    if {$legalize} { detailed_placement }
+    puts "balance: pass $pass inserted $inserted buffers in $stacks stacks, removed $removed"
+    if {$inserted == 0 && $removed == 0} break
   }
+  return $target
 }
 
 # spread of the sinks' slow arrivals, as the balance passes count them

@@ -1,16 +1,24 @@
 # With a dozen partition clock pins over 2.9 mm the stock H-tree stops at one level and reaches
 # each pin over a repaired wire of up to 2 mm, with 1.7 ns slews and 2 ns of skew between
 # partitions, and its leaves for the stage flops spread by another 1.5 ns. The stock tree is
-# therefore replaced by chains of buffers along the channels from its root buffer: one to each
-# partition pin and one to each group of top-level flops, every chain with the longest chain's
-# stage count. A short chain takes its extra stages back and forth over its last spacing, so that
-# wire and buffers share every chain's delay alike at both corners.
+# therefore replaced by a buffered tree along the channels from its root buffer, to every
+# partition pin and to every group of top-level flops.
+#
+# The tree follows one breadth-first search from the root over the free channel grid, so the
+# paths to all targets form one Steiner tree, and its buffers are placed from the targets up:
+# a buffer goes where its net would otherwise reach a load more than one spacing away, or hold
+# more than three spacings of wire, or more than eight loads. Chains of equal stage count, shared
+# per stage point, left branch points driving up to 22 diverging stages over 150 um each, whose
+# stages took 95 to 165 ps where a lone one takes 73 ps. The stage count now differs between
+# targets, and flow/top/balance.tcl pads each early subtree as high in the tree as it can.
 #
 # A flop beside a partition port (its output to a partition input or else its input from a
 # partition output through repeaters only, within the local reach of the partition's clock pin)
-# hangs on that partition's chain beside the pin instead. With the common point at the root such a segment would
-# pay the derate on the whole latency at both corners, and at a partition input the 200 ps hold
-# budget and setup then leave no window.
+# hangs on a local tree below that partition's pin buffer instead, built the same way. With the
+# common point at the root such a segment would pay the derate on the whole latency at both
+# corners, and at a partition input the 200 ps hold budget and setup then leave no window. Leaves
+# hung straight on the pin's net made it a star of up to 33 loads over 400 um, whose leaves took
+# up to 1.2 ns, and six-leaf branch buffers on it still took up to 492 ps.
 proc ::clock_tree {root_name cell spacing group_size local_reach} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -61,7 +69,7 @@ proc ::clock_tree {root_name cell spacing group_size local_reach} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     dict set pins [$inst getName] [list $x $y]
-    lappend targets [list [$inst getName] $x $y [list $iterm]]
+    lappend targets [list clock_pin_[$inst getName] $x $y [list $iterm]]
   }
   set local [dict create]
   set cells [dict create]
@@ -89,147 +97,219 @@ proc ::clock_tree {root_name cell spacing group_size local_reach} {
     }
     dict lappend cells "[expr {$x / (25 * $dbu)}],[expr {$y / (25 * $dbu)}]" [list $x $y $clock]
   }
-  set group 0
-  dict for {key flops} $cells {
-    for {set first 0} {$first < [llength $flops]} {incr first $group_size} {
-      set members [lrange $flops $first [expr {$first + $group_size - 1}]]
-      lassign [centroid $members] x y
-      lappend targets [list group_$group $x $y [lmap member $members {lindex $member 2}]]
-      incr group
-    }
+  set groups 0
+  foreach members [flop_groups $cells $group_size] {
+    lappend targets [list clock_leaf_$groups {*}[centroid $members] [lmap member $members {lindex $member 2}]]
+    incr groups
   }
 
-  # paths and stage counts
-  set chains {}
-  set longest 0
-  foreach target $targets {
-    lassign $target name x y terms
-    set goal [nearest_free [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $step $columns $rows blocked]
-    set path [grid_path $source $goal $columns $rows blocked]
-    set stages [expr {max(1, int(ceil(([llength $path] - 1) * $step / $spacing)))}]
-    set longest [expr {max($longest, $stages)}]
-    lappend chains [list $name $terms $path $stages]
-  }
+  # The trunk reaches the partition pins alone, and the flop groups tap it through a buffer at
+  # each branch that leaves it. With the groups in the one tree, their short side branches
+  # counted against every trunk net's wire, and the path to the farthest pin took 21 stages of
+  # up to 110 ps for 2.4 mm.
+  array set tree_count {buffers 0}
+  array set trunk {}
+  build_tree $block [dict create $source $source_net] [lsearch -all -inline -index 0 -glob $targets clock_pin_*] \
+    $master $spacing $step $columns $rows blocked clock_tree tree_count trunk 0
+  set taps [dict create]
+  foreach key [array names trunk] { dict set taps [split $key ,] $trunk($key) }
+  array set tapped {}
+  build_tree $block $taps [lsearch -all -inline -index 0 -glob $targets clock_leaf_*] \
+    $master $spacing $step $columns $rows blocked clock_tap tree_count tapped 1
 
-  # Every path comes from one breadth-first search from the source, so the paths form a tree,
-  # and chains share the buffer at each stage point they have in common. Without the sharing the
-  # root buffer drove 177 chains from one point, which cost 417 ps before the first stage.
-  set count 0
-  set shared [dict create]
-  set per_step [expr {int(round($spacing / $step))}]
-  foreach chain $chains {
-    lassign $chain name terms path stages
-    set points {}
-    for {set i 0} {$i < $stages} {incr i} {
-      lappend points [lindex $path [expr {min([llength $path] - 1, $i * $per_step)}]]
-    }
-    set end [lindex $points end]
-    set back [lindex $path [expr {max(0, ([llength $path] - 1) - $per_step)}]]
-    if {$back eq $end} {
-      set back [ring_cell $end $per_step $columns $rows blocked]
-    }
-    for {set i 0} {$i < $longest - $stages} {incr i} {
-      lappend points [expr {$i % 2 ? $end : $back}]
-    }
-    set drive $source_net
-    set index 0
-    foreach point $points {
-      lassign $point c r
-      set key "$index,$c,$r"
-      if {$index < $stages - 1 && [dict exists $shared $key]} {
-        set drive [dict get $shared $key]
-        incr index
-        continue
-      }
-      set drive [clock_buffer $block $master clock_chain_${name}_$index clock_chain_${name}_net_$index $drive \
-        [expr {int(($c + 0.5) * $step * $dbu)}] [expr {int(($r + 0.5) * $step * $dbu)}]]
-      if {$index < $stages - 1} {
-        dict set shared $key $drive
-      }
-      incr index
-      incr count
-    }
-    foreach term $terms {
-      $term disconnect
-      $term connect $drive
-    }
-  }
-
-  # flops beside a partition port on leaves below that partition's last chain net
-  set strong [[ord::get_db] findMaster BUFx24_ASAP7_75t_R]
-  set leaves 0
-  set branches 0
+  # local trees below each partition's pin buffer
   set local_flops 0
+  set local_leaves 0
   dict for {partition flops} $local {
-    set chain_net [[[$block findInst $partition] findITerm clk] getNet]
-
-    # leaves of one 25 um cell each, since a leaf over flops at several ports of the partition
-    # spreads its own sinks by over 150 ps
+    set pin_buffer [$block findInst clock_pin_$partition]
+    set pin_net [[$pin_buffer findITerm Y] getNet]
+    lassign [$pin_buffer getLocation] bx by
+    set start [nearest_free [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}] $step $columns $rows blocked]
     set by_cell [dict create]
     foreach flop $flops {
       dict lappend by_cell "[expr {[lindex $flop 0] / (25 * $dbu)}],[expr {[lindex $flop 1] / (25 * $dbu)}]" $flop
     }
-    set groups {}
-    dict for {key cell_flops} $by_cell {
-      for {set first 0} {$first < [llength $cell_flops]} {incr first $group_size} {
-        lappend groups [lrange $cell_flops $first [expr {$first + $group_size - 1}]]
-      }
+    set local_targets {}
+    foreach members [flop_groups $by_cell $group_size] {
+      lappend local_targets [list clock_leaf_${partition}_$local_leaves {*}[centroid $members] \
+        [lmap member $members {lindex $member 2}]]
+      incr local_leaves
+      incr local_flops [llength $members]
     }
-
-    # Leaves hung straight on the chain net made it a star of up to 33 loads over 400 um, and a
-    # leaf below it took up to 1.2 ns. They hang instead on branch buffers of up to six leaves
-    # each, one per 100 um cell, so that every leaf is one level deeper and the chain net's driver
-    # stays the common point of the segments at the partition's ports.
-    set by_area [dict create]
-    foreach members $groups {
-      lassign [centroid $members] x y
-      dict lappend by_area "[expr {$x / (100 * $dbu)}],[expr {$y / (100 * $dbu)}]" $members
-    }
-    dict for {key area_groups} $by_area {
-      for {set first 0} {$first < [llength $area_groups]} {incr first 6} {
-        set cluster [lrange $area_groups $first [expr {$first + 5}]]
-        set points {}
-        foreach members $cluster { lappend points [centroid $members] }
-        set branch_net [clock_buffer $block $strong clock_branch_${partition}_$branches \
-          clock_branch_${partition}_net_$branches $chain_net {*}[centroid $points]]
-        incr branches
-        foreach members $cluster {
-          set net [clock_buffer $block $master clock_leaf_${partition}_$leaves clock_leaf_${partition}_net_$leaves \
-            $branch_net {*}[centroid $members]]
-          foreach member $members {
-            set term [lindex $member 2]
-            $term disconnect
-            $term connect $net
-            incr local_flops
-          }
-          incr leaves
-        }
-      }
-    }
-  }
-
-  # a chain buffer at a branch point, or ahead of a partition pin with its leaves, gets the
-  # largest buffer; the partition pins' load cost 220 ps on the last stage with BUFx12f
-  set upsized 0
-  foreach inst [$block getInsts] {
-    if {![string match clock_chain_* [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    set loads [llength [$net getITerms]]
-    set partition 0
-    foreach term [$net getITerms] {
-      if {[[[$term getInst] getMaster] getType] eq "BLOCK"} { set partition 1 }
-    }
-    if {$loads > 2 || $partition} {
-      $inst swapMaster $strong
-      incr upsized
-    }
+    array unset local_drives
+    array set local_drives {}
+    build_tree $block [dict create $start $pin_net] $local_targets $master $spacing $step $columns $rows blocked \
+      clock_local_$partition tree_count local_drives 0
   }
 
   set removed [remove_dead_clock_buffers $block]
   global_connect
-  puts "clock: [llength $chains] chains of $longest stages ($count buffers, $upsized upsized) to [dict size $pins] partition pins\
-    and $group flop groups; $local_flops flops on $leaves leaves beside their partition's pin;\
-    $removed stock tree buffers removed; $branches branch buffers above the leaves"
+  puts "clock: tree of $tree_count(buffers) buffers to [dict size $pins] partition pins and $groups flop groups;\
+    $local_flops flops on $local_leaves leaves below their partition's pin buffer; $removed stock tree buffers removed"
+}
+
+# flops of each grid cell (a dict of cell to {x y term} members) in groups of at most size
+proc ::flop_groups {by_cell size} {
+  set groups {}
+  dict for {key flops} $by_cell {
+    for {set first 0} {$first < [llength $flops]} {incr first $size} {
+      lappend groups [lrange $flops $first [expr {$first + $size - 1}]]
+    }
+  }
+  return $groups
+}
+
+# A buffered tree from sources, a dict of grid cell {c r} to the net that drives there, to
+# every target {name x y terms}: each target gets a buffer of its own at its point, named after
+# it, which drives its terms. Paths follow one breadth-first search over the free grid from all
+# sources at once, so each target joins its nearest source. Tree buffers (prefix_N) go where the
+# net above would pass its bounds, and with tap set, on every branch that leaves a source, so
+# that the source net carries no wire of the tree. Adds the number of tree
+# buffers to the array element count_name(buffers), and fills the array drives_name with the
+# net that drives each cell of the tree.
+proc ::build_tree {block sources targets master spacing step columns rows blocked_name prefix count_name drives_name tap} {
+  upvar $blocked_name blocked
+  upvar $count_name count
+  upvar $drives_name drive
+  set dbu [$block getDbUnitsPerMicron]
+  set max_loads 8
+
+  # one breadth-first search from the sources
+  array set parent {}
+  array set children {}
+  set frontier {}
+  dict for {cell net} $sources {
+    set key [join $cell ,]
+    set parent($key) {}
+    set children($key) {}
+    set drive($key) $net
+    lappend frontier $cell
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach cell $frontier {
+      lassign $cell c r
+      foreach {dc dr} {1 0 -1 0 0 1 0 -1} {
+        set cc [expr {$c + $dc}]
+        set rr [expr {$r + $dr}]
+        if {$cc < 0 || $rr < 0 || $cc >= $columns || $rr >= $rows} continue
+        if {[info exists blocked($cc,$rr)] || [info exists parent($cc,$rr)]} continue
+        set parent($cc,$rr) $c,$r
+        lappend next [list $cc $rr]
+      }
+    }
+    set frontier $next
+  }
+
+  # the union of the targets' paths
+  array set attached {}
+  set index 0
+  foreach target $targets {
+    lassign $target name x y
+    set goal [join [nearest_free [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $step $columns $rows blocked] ,]
+    if {![info exists parent($goal)]} { error "clock: no channel path to $goal for $name" }
+    lappend attached($goal) $index
+    set node $goal
+    set below ""
+    while {![info exists children($node)]} {
+      set children($node) [expr {$below eq "" ? {} : [list $below]}]
+      set below $node
+      set node $parent($node)
+    }
+    if {$below ne ""} { lappend children($node) $below }
+    incr index
+  }
+
+  # pre-order from the sources, then buffers placed from the targets up
+  set order {}
+  set stack [lmap cell [dict keys $sources] {join $cell ,}]
+  while {[llength $stack]} {
+    set node [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    lappend order $node
+    lappend stack {*}$children($node)
+  }
+  # A net is bounded by its longest path from the driver (spacing), its total wire (three
+  # spacings) and its loads (eight). With total wire bounded by one spacing, branch points were
+  # buffered every few tens of um, and a local tree spent three levels on 200 um.
+  array set reach {}
+  array set wire {}
+  array set loads {}
+  array set buffered {}
+  set max_wire [expr {3 * $spacing}]
+  foreach node [lreverse $order] {
+    set items {}
+    set longest 0.0
+    set total 0.0
+    set load [expr {[info exists attached($node)] ? [llength $attached($node)] : 0}]
+    foreach child $children($node) {
+      set length [expr {$step + $reach($child)}]
+      set length_wire [expr {$step + $wire($child)}]
+      lappend items [list $child $length $length_wire]
+      set longest [expr {max($longest, $length)}]
+      set total [expr {$total + $length_wire}]
+      incr load $loads($child)
+    }
+    # the longest branches below are buffered at their own top until the net fits; below a
+    # source with tap set, every branch is
+    set source [expr {$parent($node) eq ""}]
+    set items [lsort -real -decreasing -index 1 $items]
+    while {[llength $items]} {
+      if {!($source && $tap) && $longest <= $spacing && $total <= $max_wire && $load <= $max_loads} break
+      lassign [lindex $items 0] child length length_wire
+      set items [lrange $items 1 end]
+      if {$buffered($child)} continue
+      set buffered($child) 1
+      set total [expr {$total - $length_wire + $step}]
+      incr load [expr {1 - $loads($child)}]
+      set reach($child) 0.0
+      set wire($child) 0.0
+      set loads($child) 1
+      set longest $step
+      foreach item $items { set longest [expr {max($longest, [lindex $item 1])}] }
+    }
+    set buffered($node) 0
+    set reach($node) $longest
+    set wire($node) $total
+    set loads($node) $load
+    if {!$source && ($longest + $step > $spacing || $total + $step > $max_wire || $load >= $max_loads)} {
+      set buffered($node) 1
+      set reach($node) 0.0
+      set wire($node) 0.0
+      set loads($node) 1
+    }
+  }
+
+  # buffers from the sources down
+  set added 0
+  foreach node $order {
+    if {$parent($node) ne ""} {
+      set drive($node) $drive($parent($node))
+      if {$buffered($node)} {
+        lassign [split $node ,] c r
+        set drive($node) [clock_buffer $block $master ${prefix}_$added ${prefix}_net_$added $drive($node) \
+          [expr {int(($c + 0.5) * $step * $dbu)}] [expr {int(($r + 0.5) * $step * $dbu)}]]
+        incr added
+      }
+    }
+    if {![info exists attached($node)]} continue
+    foreach index $attached($node) {
+      lassign [lindex $targets $index] name x y terms
+      if {[string match clock_pin_* $name]} {
+        # a pin buffer goes to the free cell beside the pin, not onto the partition
+        lassign [split $node ,] c r
+        set x [expr {int(($c + 0.5) * $step * $dbu)}]
+        set y [expr {int(($r + 0.5) * $step * $dbu)}]
+      }
+      set net [clock_buffer $block $master $name ${name}_net $drive($node) $x $y]
+      foreach term $terms {
+        $term disconnect
+        $term connect $net
+      }
+    }
+  }
+  incr count(buffers) $added
+  return $added
 }
 
 # a placed clock buffer driven from a net, at a point in dbu; returns the net it drives
@@ -307,56 +387,7 @@ proc ::nearest_free {x y step columns rows blocked_name} {
   error "clock: no free channel near $x $y"
 }
 
-proc ::ring_cell {start distance columns rows blocked_name} {
-  upvar $blocked_name blocked
-  array set seen [list [join $start ,] 1]
-  set frontier [list $start]
-  for {set d 0} {$d < $distance && [llength $frontier]} {incr d} {
-    set next {}
-    foreach cell $frontier {
-      lassign $cell c r
-      foreach {dc dr} {1 0 -1 0 0 1 0 -1} {
-        set cc [expr {$c + $dc}]
-        set rr [expr {$r + $dr}]
-        if {$cc < 0 || $rr < 0 || $cc >= $columns || $rr >= $rows} continue
-        if {[info exists blocked($cc,$rr)] || [info exists seen($cc,$rr)]} continue
-        set seen($cc,$rr) 1
-        lappend next [list $cc $rr]
-      }
-    }
-    if {[llength $next]} { set frontier $next }
-  }
-  return [lindex $frontier 0]
-}
 
-proc ::grid_path {start goal columns rows blocked_name} {
-  upvar $blocked_name blocked
-  array set parent [list [join $start ,] {}]
-  set frontier [list $start]
-  while {[llength $frontier] && ![info exists parent([join $goal ,])]} {
-    set next {}
-    foreach cell $frontier {
-      lassign $cell c r
-      foreach {dc dr} {1 0 -1 0 0 1 0 -1} {
-        set cc [expr {$c + $dc}]
-        set rr [expr {$r + $dr}]
-        if {$cc < 0 || $rr < 0 || $cc >= $columns || $rr >= $rows} continue
-        if {[info exists blocked($cc,$rr)] || [info exists parent($cc,$rr)]} continue
-        set parent($cc,$rr) $cell
-        lappend next [list $cc $rr]
-      }
-    }
-    set frontier $next
-  }
-  if {![info exists parent([join $goal ,])]} { error "clock: no channel path from $start to $goal" }
-  set path [list $goal]
-  set cell $goal
-  while {$parent([join $cell ,]) ne ""} {
-    set cell $parent([join $cell ,])
-    lappend path $cell
-  }
-  return [lreverse $path]
-}
 
 proc ::signal_terms {inst io} {
   set terms {}

@@ -18,8 +18,8 @@ foreach pin [concat [get_pins -quiet u_*/clk] [all_registers -edge_triggered -cl
   foreach inst $insts { if {[string match balance_buf_* $inst]} { incr pads } }
   dict incr histogram [expr {$pads / 5 * 5}]
   if {$pads <= 1} {
-    set chain [lsearch -inline -glob $insts clock_chain_*]
-    lappend rows [format "%s pads %d arrival %.1f stages %d first_chain %s" $name $pads [get_property $pin arrival_max_rise] [llength $insts] $chain]
+    set chain [lsearch -inline -regexp $insts {^clock_(tree|tap|local)_}]
+    lappend rows [format "%s pads %d arrival %.1f stages %d nearest_tree_buffer %s" $name $pads [get_property $pin arrival_max_rise] [llength $insts] $chain]
   }
 }
 puts "pads per sink (bucket of 5): [lsort -integer -stride 2 -index 0 $histogram]"

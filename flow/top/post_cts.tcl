@@ -1,22 +1,24 @@
-# chains to every partition pin and flop group, every sink padded to the latest
+# a buffered tree to every partition pin and flop group, every sink padded to one target arrival
 source [file join [file dirname [info script]] clock.tcl]
 source [file join [file dirname [info script]] balance.tcl]
 # BUFx12f every 150 um on M6 and M7 takes 0.49 ps/um at the slow corner, against 0.61 every
 # 100 um on M5 (OpenSTA on a 12-stage chain), and the tree's latency sets the derated part of
-# every segment. A flop within 200 um of a partition's clock pin hangs on that partition's
-# chain. busplan plans with the same reach (--local-reach in flow/top.mk), because at 150 um the
-# two end stages of a 670 um link leave a middle segment too long for setup. A leaf that far out
-# sits up to about 150 ps below the chain net, so busplan takes that as its local latency.
-clock_tree clk_core_root BUFx12f_ASAP7_75t_R 150 32 200
-balance_clock 20 BUFx2_ASAP7_75t_R 30
+# every segment. A buffer drives at most 150 um of wire. Every tree buffer is a BUFx24, whose
+# input has the same 2.19 fF as BUFx12f's in the slow Liberty, so the stronger drive costs the
+# stage above nothing. A flop within 200 um of a partition's clock pin hangs on a local tree
+# below that partition's pin buffer. busplan plans with the same reach (--local-reach in
+# flow/top.mk), because at 150 um the two end stages of a 670 um link leave a middle segment too
+# long for setup, and takes 150 ps as the latency below the pin buffer's net (--local-latency).
+clock_tree clk_core_root BUFx24_ASAP7_75t_R 150 32 200
+set target [balance_clock 20 BUFx2_ASAP7_75t_R 40 8 0]
 detailed_placement
 estimate_parasitics -placement
 report_sink_spread
 
 # Legalization moves padding and leaf buffers off the sinks' pins into free sites, and spread the
-# owner's sinks from 25 ps to 260 ps, so the sinks are balanced once more on the legal placement.
-balance_clock 20 BUFx2_ASAP7_75t_R 30
-detailed_placement
+# owner's sinks from 25 ps to 260 ps, so the sinks are balanced once more on the legal placement,
+# to the same target, with every round of pads legalized before the next estimate.
+balance_clock 20 BUFx2_ASAP7_75t_R 40 4 1 $target
 estimate_parasitics -placement
 report_clock_latency -clock clk_core
 report_sink_spread

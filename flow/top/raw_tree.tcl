@@ -1,9 +1,9 @@
-# the chains alone on a placed database (env DB), before padding: where the late sinks lose their time
+# the tree alone on a placed database (env DB), before padding: where the late sinks lose their time
 source [file join [file dirname [info script]] load_slow.tcl]
 source [file join [file dirname [info script]] clock.tcl]
 source [file join [file dirname [info script]] clock_drivers.tcl]
 foreach inst [[ord::get_db_block] getInsts] { if {[$inst isDoNotTouch] && [$inst getName] ne "clk_core_root"} { $inst setDoNotTouch 0 } }
-clock_tree clk_core_root BUFx12f_ASAP7_75t_R 150 32 200
+clock_tree clk_core_root BUFx24_ASAP7_75t_R 150 32 200
 
 # clocks propagated first, since the estimate leaves the nets of an ideal clock without wire
 set_propagated_clock [all_clocks]
