@@ -55,7 +55,7 @@ open (see Known issues).
 
 | item | state | figure and where it comes from |
 |---|---|---|
-| CI (`bash .ci/run`, fresh clone, empty HOME) | met | passes at ea42c6a in 22 min 51 s beside a full-size detailed route on 14 threads (10 min 46 s at 7f7142b beside a busplan run); the small case's plan step took 250 to 300 s on one thread under that load |
+| CI (`bash .ci/run`, fresh clone, empty HOME) | met | passes at 5b0410d in 24 min 39 s beside a full-size busplan run on 14 threads, and at ea42c6a in 22 min 51 s beside a detailed route (10 min 46 s at 7f7142b beside a busplan run); the small case's plan step took 250 to 300 s on one thread under that load |
 | busplan unit and integration tests | 16 listed misses | 217 passed, 16 failed at ea42c6a (CI; `tests/known-failures.txt`), with tests/partition_budgets.rs (52c124b), whose two misses 0cbc53a mended |
 | small case end to end (plan, replay, stock place, placement check, timing at both corners, netlist simulation, equivalence) | met on the small case | 15 passed, 0 failed at ea42c6a (CI); 21 of 23 links closed, the 2 open ones staged and open by design (credit loop 8 > depth 7); root tree of 3 nodes, round trip 11 < 21; 200 flops, 401 repeaters (0cbc53a) |
 | planted faults (`tests/faults/table.tsv`) | met | 4 of 4 caught at ea42c6a (CI), one of them in constraints; F01 follows its line, rewritten in 5fbffb2 |
@@ -70,7 +70,7 @@ open (see Known issues).
 | P, the masters and their abstracts | P met, views written | P = 750 ps (da87a64); rebuilt from the committed configuration at 29450ac, and again on a new machine at 2ee7b9a with the same figures: tile 27,033 instances at 65%, setup +0.7 ps, hold +12.2 ps; bank 9,807 at 37%, +16.9 / +9.6 ps; root 3,674 at 33%, +21.1 / +13.2 ps (runs/masters/README.md) |
 | sign-off of the masters at P | partial | every layout, timing and deck check that ran passes on all three masters (configuration 4a0e856, runs/signoff/README.md); open: clock drivers on all three, the root's gate simulation, the bank's mutant score (24 of 30 against 85%) |
 | arrangement A floorplan at the measured reach | built | R = 750 um, die 2903.5 x 2440.3 um, 31,723 rows, 89 blockages (cc48aed); link lengths 0.64 to 2.27 R, root bus 3.25 to 3.28 R (doc/floorplan.rst) |
-| top-level clock tree | built, over the planned latency | shared chains every 150 um on M6 and M7, padded to the latest sink (1df9e4e, aabf8ac), padded again after legalization (6c9d710): owner's run 2,686 to 2,711 ps below the mux at the slow corner, plan run 3,265 to 3,294 ps (aabf8ac) and 3,701 to 3,825 ps with 21,651 padding buffers (4c7561d), against the SDC's 1,800 (doc/floorplan.rst, Clock tree) |
+| top-level clock tree | built, over the planned latency | buffered tree with padding from the root down (32312dc): plan run 2,744 to 2,797 ps below the mux at the slow corner with 10,502 pads, against 3,701 to 3,825 ps with 21,651 pads for the shared chains of 4c7561d and the SDC's 1,800 ps; check_clock 207 of 377 segments over plan at slow, 93 at fast (runs/top/plan/tree, doc/floorplan.rst, Clock tree) |
 | busplan on the full-size floorplan | run; every link timed to close, 52 open for their credit loops; replayed, placed and routed | root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 59,681 repeaters since the per-corner budgets (56,404 at eb604f1); 1,995 s on 14 threads in `make top-plan` at 4c7561d (567 s at eb604f1); R10 re-timing met on all three masters (runs/top/plan/README.md, runs/top/plan/rebalanced) |
 | nominal and owner's runs at full size on arrangement A | owner's routed, extracted and timed flat; nominal through the tree step | owner's (aabf8ac): 3,252 stage flops, setup -1,271 ps and hold +3.8 ps after the tree, first global route 0 overflow, detailed route 4 violations (2 shorts to VDD on M5); flat timing after routing: 54 of 55 links miss setup at the slow corner (worst -2,135.5 ps, cfg_req), 22 miss hold at the fast corner (worst -641.6 ps), walker 0 failures (runs/top/owner/README.md); nominal (1df9e4e): setup -5,116 ps after the tree (unstaged root bus), hold met (runs/top/nominal/README.md) |
 | plan run routed and extracted (plan of cab64e1, flow of aabf8ac) | run, does not close | detailed route 3 violations (VDD on M5 at the owner's spot), 0 overflow; flat timing: 51 of 55 buses miss setup at the slow corner (worst -1,223.5 ps), 39 miss hold at the fast corner (worst -1,036.2 ps), against 0 to 14 ps predicted; the tree step's repair removed 1,972 buffers; final report stops on PSM-0069, no GDS or signoff DRC; nominal global route overflows by 53,504 at the root (runs/top/plan/routed/README.md) |
@@ -99,21 +99,15 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
    slow corner (worst -2,135.5 ps) and 22 missing hold at the fast corner (worst -641.6 ps).
 3. The top-level clock tree (doc/floorplan.rst, Clock tree) is built by the flow's own script, and
    busplan's plan holds only while it stays within the planned 1,800 ps below the mux at the slow
-   corner: the same inputs at 2,000 ps close no link. With shared chains every 150 um on M6 and
-   M7 the owner's run balances to 2,686 to 2,711 ps below the mux (1df9e4e) and the plan run, with
-   10,272 sinks, to 3,265 to 3,294 ps (aabf8ac). These figures were first read as counted from
-   `clk_func` and given as 1,900 and 2,480 ps below the mux; the balancing's arrivals exclude the
-   root view's 790 ps to the mux output. On the plan run of 4c7561d the chains reach the sinks
-   between 1,484 and 3,316 ps, and padding every early sink at its own pin with BUFx2 cells, once
-   before and once after legalization, inserts 21,651 of them and ends at 3,701 to 3,825 ps,
-   because legalization scatters each sink's stack of pads (runs/top/plan/rebalanced). Most of
-   the spread before padding is the leaves beside the partitions' pins: each partition's last
-   chain net drives up to 32 leaves and its pin as one star net, and a leaf below it takes up to
-   1,207 ps where a flop group's last stage takes 30 to 80 ps (runs/top/plan/rebalanced/raw_tree.txt).
-   Since 760f2fa the leaves hang on branch buffers of up to six leaves each, which moved the
-   latest sink 127 ps earlier on the placed plan run, but a branch buffer still takes up to 492 ps
-   over its wire; that tree has not been through the tree step or routing. Chains with fewer,
-   stronger stages and padding placed with its branch rather than at each sink were not built.
+   corner: the same inputs at 2,000 ps close no link. The buffered tree of 32312dc (a trunk to
+   the partition pins, taps to the flop groups, local trees below the pin buffers, BUFx24 at most
+   150 um from each load, padding from the root down) balances the plan run's 10,284 sinks to
+   2,744 to 2,797 ps with 10,502 pads, against 3,701 to 3,825 ps with 21,651 pads for the shared
+   chains of 4c7561d (runs/top/plan/tree). It is still about 1,000 ps over the plan. Its trunk
+   takes about 0.5 ps/um, and the farthest tile lies about 2.7 mm of channel from the root.
+   Wider clock wires (a non-default rule) and a tree that reaches near sinks through longer paths
+   instead of pads were not tried. The owner's and nominal runs in runs/ were built with the
+   earlier chains (2,686 to 2,711 ps below the mux for the owner's run, 1df9e4e).
 4. OpenROAD's global router takes no input guides, so busplan's `route.guide` does not steer it.
    The corridors are held by the FIXED planned cells along them, and each planned net's routed
    length is compared with its corridor after routing.
@@ -201,10 +195,13 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     tree step. Up to 5960a30 the check estimated parasitics while the clocks were still ideal,
     which leaves a clock net without wire, and it read arrivals over both source paths of the
     generated clock; its figures of the aabf8ac run (113 of 377 segments worse, 144 unchecked,
-    runs/top/plan/routed) are not the tree's. On the tree of 4c7561d the mended check finds 363
-    of 377 segments over their planned clock cost at the slow corner (worst 454.6 ps against 200
-    ps) and 287 at the fast one (worst 395.7 ps against 142.4 ps), every one checked
-    (runs/top/plan/rebalanced/check_clock_*.txt).
+    runs/top/plan/routed) are not the tree's. On the buffered tree of 32312dc it finds 207 of 377
+    segments over their planned clock cost at the slow corner (worst 270.0 ps against 200 ps) and
+    93 at the fast one (worst 230.3 ps against 142.4 ps), every one checked; on the chains of
+    4c7561d it found 363 and 287 (worst 454.6 and 395.7 ps). The segments whose common point is
+    the clock source pay the derate on the whole built latency, and those at partition ports
+    exceed their planned 35 ps by up to 26.4 ps (slow) and 31.2 ps (fast), because a local tree
+    takes more than 150 ps below the pin buffer (runs/top/plan/tree/check_clock_*.txt).
 23. The top grid holds 428 M5 VDD shapes that reach no strap (for example at x 41 to 67 um,
     y 266 to 336 um). The stock IR-drop report of the final stage stopped on them (PSM-0069) on
     the plan run of aabf8ac, so that run has no final stamp and no GDS. The final stage now skips
@@ -218,8 +215,16 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     10,464, M6 5,845, M2 1,812) centred near (1474, 819) um at the root, where the unstaged root
     bus converges, and the stock incremental global route then stops (GRT-0116). The nominal run
     therefore has no detailed route, and "other paths no worse" has no routed reference.
-26. Signoff DRC was not run on any full-size top run: the final stage writes no merged GDS with
-    the partitions' layouts.
+26. Signoff DRC was not run on any full-size top run. Since 32312dc the final stage merges the
+    masters' GDS into the top's (ADDITIONAL_GDS), and signoff/chip_plan.toml names the plan run's
+    layout and the three masters as macros (`signoff validate` passes; placement passed on the
+    plan run's tree-step database; all six layout checks passed on a scratch copy pointed at the
+    tile master, drc in 18 min). signoff checks a fifth of a large die's 10 um windows, about
+    14,300 on this die, and at 12 to 258 s a window on one core (measured on the tile and on
+    synthetic windows) that is roughly 95 to 170 core-hours, beyond a session here. Its timing,
+    power and function checks do not apply to this top as it stands (the blocks are judged by
+    their views, there is no chip bench in signoff's form, and busplan's stages make the netlist
+    differ from the RTL by design); the project's flat timing and equivalence check serve there.
 27. busplan took 1,995 s on 14 threads for arrangement A at 4c7561d, beside a 4-thread cargo test
     run (501 to 567 s before the per-corner budgets of 25131e9, with the same plan size). For at
     least its last 15 minutes a single thread ran, and a backtrace showed it re-planning a wire
