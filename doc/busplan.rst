@@ -892,12 +892,14 @@ several times gets the tightest budget over its instances, the largest ``-max`` 
 the same ``-max`` values, and each corner of the partition is timed again under its own file.
 ``sdc/MASTER.sdc`` is the same as the fast file, for a flow that takes one SDC. Each file is the
 master's SDC as given, with every other line unchanged. Each ``set_input_delay`` or
-``set_output_delay`` that covers a planned port is replaced by one line per planned port and
-value it set, of the form ``set_output_delay -clock clk -max 212.5
-[get_ports {e_flit_o[*]}]``. A command that may also cover ports outside the plan (through a
-variable, a pattern or another port's name) is kept as given ahead of those lines, which replace
-its value on the planned ports, because a later delay on the same port and clock replaces an
-earlier one. Such a command must be on its own line, or the run stops.
+``set_output_delay`` that covers a planned port or some of its bits is replaced, in place, by
+one line per planned port and value it set, of the form ``set_output_delay -clock clk -max 212.5
+[get_ports {e_flit_o[*]}]``. A budget line names a bus port by all its bits and a port of one bit
+by its name. A command that names planned ports only by their names, ``[*]`` or listed bits is
+dropped. A command that may also cover ports outside the plan (through a variable, a wildcard
+pattern such as ``w_*`` or ``w_flit_i[1*]``, or another port's name) is kept as given ahead of
+those lines, which replace its value on the planned ports, because a later delay on the same port
+and clock replaces an earlier one. Such a command must be on its own line, or the run stops.
 
 Reuse
 ~~~~~

@@ -1051,6 +1051,8 @@ pub struct PortBudget {
     pub inst: String,
     /// port name without bit index, as in the bus file
     pub port: String,
+    /// bits of the port; a port of one bit has no index
+    pub width: u32,
     pub kind: DelayKind,
     pub max_ps: f64,
     /// at the slow and the fast corner

@@ -505,6 +505,198 @@ fn master_placed_several_times_gets_the_largest_max_and_smallest_min() {
     assert!(failures.is_empty(), "{:#?}", failures);
 }
 
+// commands on the west flit port
+
+/// The west case: a flit bus from u_c into u_b's west side and a credit wire into u_b's east
+/// side, with every port timed by its SDC budget.
+fn west_inputs(tile_sdc: &str) -> Inputs {
+    Inputs {
+        def: case("west.def"),
+        bus: case("west.bus"),
+        rc: unit("line_rc.tcl"),
+        partition_sdc: vec![("tile_unit".into(), case(tile_sdc)), ("root_unit".into(), unit("root_unit.sdc"))],
+        ..Inputs::unit_case()
+    }
+}
+
+fn west_run() -> &'static (PathBuf, Value) {
+    static RUN: OnceLock<(PathBuf, Value)> = OnceLock::new();
+    RUN.get_or_init(|| run("budgets_west", &west_inputs("tile_west.sdc")))
+}
+
+fn west_order_run() -> &'static (PathBuf, Value) {
+    static RUN: OnceLock<(PathBuf, Value)> = OnceLock::new();
+    RUN.get_or_init(|| run("budgets_west_order", &west_inputs("tile_west_order.sdc")))
+}
+
+// planned ports of tile_unit in west.bus with their width
+const WEST_PLANNED: [(&str, usize); 4] = [("w_flit_i", 3), ("e_flit_o", 3), ("e_credit_o", 1), ("e_credit_i", 1)];
+
+fn port_name(port: &str) -> &str {
+    port.strip_suffix("[*]").unwrap_or(port)
+}
+
+/// The budget lines of a written tile_unit file, each of which must be on a planned port.
+fn west_budgets(given: &str, text: &str, what: &str, failures: &mut Vec<String>) -> Vec<Budget> {
+    let budgets = new_lines(given, text, failures);
+    for b in &budgets {
+        if !WEST_PLANNED.iter().any(|(name, _)| *name == port_name(&b.port)) {
+            failures.push(format!("{}: budget line for {}, which no bus plans", what, b.port));
+        }
+    }
+    budgets
+}
+
+/// Checks that `command` is kept exactly once and that among the budget lines written in its
+/// place there is one with `option` on `port`.
+fn check_kept_ahead(what: &str, text: &str, command: &str, port: &str, option: &str, failures: &mut Vec<String>) {
+    let lines: Vec<&str> = text.lines().collect();
+    let at: Vec<usize> = lines.iter().enumerate().filter(|(_, l)| **l == command).map(|(i, _)| i).collect();
+    if at.len() != 1 {
+        failures.push(format!("{}: {:?} is there {} times, not kept once as given\n{}", what, command, at.len(), text));
+        return;
+    }
+    let follows = lines[at[0] + 1..]
+        .iter()
+        .map_while(|l| budget_line(l))
+        .any(|(c, o, _, p)| c == "set_input_delay" && o == option && port_name(&p) == port);
+    if !follows {
+        failures.push(format!("{}: no set_input_delay {} line for {} in place after {:?}\n{}", what, option, port, command, text));
+    }
+}
+
+#[test]
+fn wildcard_command_is_kept_and_only_the_planned_port_gets_its_budget() {
+    // w_* also covers w_flit_o, w_credit_i and w_credit_o, which no bus plans
+    let (out, _) = west_run();
+    let given = read(&case("tile_west.sdc"));
+    let command = "set_input_delay -max 300 -clock clk [get_ports {w_*}]";
+    let mut failures = Vec::new();
+    for corner in ["", "_slow", "_fast"] {
+        let what = format!("tile_unit{}", corner);
+        let text = written(out, "tile_unit", corner);
+        check_kept_ahead(&what, &text, command, "w_flit_i", "-max", &mut failures);
+        let budgets = west_budgets(&given, &text, &what, &mut failures);
+        let count = budgets.iter().filter(|b| port_name(&b.port) == "w_flit_i" && b.option == "-max").count();
+        if count != 1 {
+            failures.push(format!("{}: {} -max lines for w_flit_i, one command sets it", what, count));
+        }
+    }
+    assert!(failures.is_empty(), "{}", failures.join("\n"));
+}
+
+#[test]
+fn pattern_on_some_bits_of_a_planned_port_is_kept_ahead_of_its_budget() {
+    // w_flit_i[1*] matches w_flit_i[1] alone, but a pattern is not the port's plain name
+    let (out, _) = west_run();
+    let given = read(&case("tile_west.sdc"));
+    let command = "set_input_delay -min 0 -clock clk [get_ports {w_flit_i[1*]}]";
+    let mut failures = Vec::new();
+    for corner in ["", "_slow", "_fast"] {
+        let what = format!("tile_unit{}", corner);
+        let text = written(out, "tile_unit", corner);
+        check_kept_ahead(&what, &text, command, "w_flit_i", "-min", &mut failures);
+        west_budgets(&given, &text, &what, &mut failures);
+    }
+    assert!(failures.is_empty(), "{}", failures.join("\n"));
+}
+
+#[test]
+fn command_on_the_port_name_or_every_bit_is_replaced() {
+    let (out, _) = west_run();
+    let given = read(&case("tile_west.sdc"));
+    let replaced = [
+        ("set_output_delay -max 300 -clock clk [get_ports {e_flit_o[*]}]", "set_output_delay", "e_flit_o", "-max"),
+        ("set_output_delay -min 0 -clock clk [get_ports {e_flit_o[*]}]", "set_output_delay", "e_flit_o", "-min"),
+        ("set_output_delay -max 300 -clock clk [get_ports e_credit_o]", "set_output_delay", "e_credit_o", "-max"),
+        ("set_output_delay -min 0 -clock clk [get_ports e_credit_o]", "set_output_delay", "e_credit_o", "-min"),
+        ("set_input_delay -max 300 -clock clk [get_ports e_credit_i]", "set_input_delay", "e_credit_i", "-max"),
+        ("set_input_delay -min 0 -clock clk [get_ports e_credit_i]", "set_input_delay", "e_credit_i", "-min"),
+    ];
+    let mut failures = Vec::new();
+    for corner in ["", "_slow", "_fast"] {
+        let what = format!("tile_unit{}", corner);
+        let text = written(out, "tile_unit", corner);
+        let lines: Vec<&str> = text.lines().collect();
+
+        // lines on the west ports are left to the tests above
+        let budgets = new_lines(&given, &text, &mut Vec::new());
+        for (line, command, port, option) in replaced {
+            if lines.contains(&line) {
+                failures.push(format!("{}: kept {:?}", what, line));
+            }
+            let found: Vec<&Budget> = budgets.iter().filter(|b| port_name(&b.port) == port && b.option == option).collect();
+            if found.len() != 1 || found[0].command != command {
+                failures.push(format!("{}: {} {} has {} lines: {:?}", what, port, option, found.len(), found));
+            }
+        }
+
+        // the lines written in place keep the order of the commands they replace
+        let order: Vec<(&str, &str)> = budgets.iter().filter(|b| !b.port.starts_with("w_")).map(|b| (port_name(&b.port), b.option.as_str())).collect();
+        let expected: Vec<(&str, &str)> = replaced.iter().map(|(_, _, port, option)| (*port, *option)).collect();
+        if order != expected {
+            failures.push(format!("{}: budget lines in the order {:?}, the commands in {:?}", what, order, expected));
+        }
+    }
+    assert!(failures.is_empty(), "{}", failures.join("\n"));
+}
+
+#[test]
+fn planned_budget_follows_a_later_command_that_also_covers_the_port() {
+    // the plain w_flit_i[*] lines come first, so a later pattern or list would override their
+    // replacements unless the planned value is written again after it
+    let (out, _) = west_order_run();
+    let given = read(&case("tile_west_order.sdc"));
+    let replaced = [
+        "set_input_delay -max 300 -clock clk [get_ports {w_flit_i[*]}]",
+        "set_input_delay -min 0 -clock clk [get_ports {w_flit_i[*]}]",
+    ];
+    let mut failures = Vec::new();
+    for corner in ["", "_slow", "_fast"] {
+        let what = format!("tile_unit{}", corner);
+        let text = written(out, "tile_unit", corner);
+        for line in replaced {
+            if text.lines().any(|l| l == line) {
+                failures.push(format!("{}: kept {:?}", what, line));
+            }
+        }
+        check_kept_ahead(&what, &text, "set_input_delay -max 250 -clock clk [get_ports {w_*_i*}]", "w_flit_i", "-max", &mut failures);
+        check_kept_ahead(&what, &text, "set_input_delay -min 5 -clock clk [get_ports {w_flit_i[2] w_credit_i}]", "w_flit_i", "-min", &mut failures);
+
+        // the port has one budget, so every line on it gives the same value
+        let budgets = west_budgets(&given, &text, &what, &mut failures);
+        for option in ["-max", "-min"] {
+            let values: Vec<f64> = budgets.iter().filter(|b| port_name(&b.port) == "w_flit_i" && b.option == option).map(|b| b.value).collect();
+            if values.len() != 2 || values.iter().any(|v| (v - values[0]).abs() > 1e-9) {
+                failures.push(format!("{}: w_flit_i {} lines give {:?}, expected one value written twice", what, option, values));
+            }
+        }
+    }
+    assert!(failures.is_empty(), "{}", failures.join("\n"));
+}
+
+#[test]
+fn budget_line_names_a_bus_port_by_all_its_bits() {
+    // the partition SDC is read with brackets matching literally, so a bare bus name covers no bit
+    let mut failures = Vec::new();
+    for ((out, _), sdc) in [(west_run(), "tile_west.sdc"), (west_order_run(), "tile_west_order.sdc")] {
+        let given = read(&case(sdc));
+        for corner in ["", "_slow", "_fast"] {
+            let what = format!("{} tile_unit{}", sdc, corner);
+            for b in west_budgets(&given, &written(out, "tile_unit", corner), &what, &mut failures) {
+                let Some((name, width)) = WEST_PLANNED.iter().find(|(name, _)| *name == port_name(&b.port)) else {
+                    continue;
+                };
+                let expected = if *width > 1 { format!("{}[*]", name) } else { name.to_string() };
+                if b.port != expected {
+                    failures.push(format!("{}: {} {} written on {{{}}}, the form is {{{}}}", what, b.command, b.option, b.port, expected));
+                }
+            }
+        }
+    }
+    assert!(failures.is_empty(), "{}", failures.join("\n"));
+}
+
 // no corridor
 
 fn changes_of<'a>(plan: &'a Value, name: &str) -> Vec<&'a Value> {

@@ -17,6 +17,18 @@ fn names_port(name: &str, port: &str) -> bool {
     }
 }
 
+/// Whether a name as written may cover `port` or some of its bits: the port's name, its bit 0,
+/// or a bit pattern such as `w_flit_i[1*]` whose name part matches the port.
+fn covers_port(name: &str, port: &str) -> bool {
+    if glob_match(name, port) || glob_match(name, &format!("{}[0]", port)) || names_port(name, port) {
+        return true;
+    }
+    match name.strip_suffix(']').and_then(|rest| rest.rfind('[').map(|open| &rest[..open])) {
+        Some(base) => glob_match(base, port),
+        None => false,
+    }
+}
+
 /// The partition SDC with the values of its budget commands set to the tightest planned budget
 /// over the master's instances, with the -min values of `corner`. Other lines are kept as they
 /// are.
@@ -28,10 +40,7 @@ pub fn rewrite(sdc: &Sdc, budgets: &[PortBudget], corner: Corner) -> Result<Stri
         let matching: Vec<&PortBudget> = budgets
             .iter()
             .filter(|b| b.master == sdc.name && b.kind == delay.kind)
-            .filter(|b| {
-                let bit0 = format!("{}[0]", b.port);
-                delay.ports.iter().any(|p| glob_match(p, &b.port) || glob_match(p, &bit0) || names_port(p, &b.port))
-            })
+            .filter(|b| delay.ports.iter().any(|p| covers_port(p, &b.port)))
             .collect();
         if matching.is_empty() {
             continue;
@@ -47,10 +56,9 @@ pub fn rewrite(sdc: &Sdc, budgets: &[PortBudget], corner: Corner) -> Result<Stri
         let mut ports: Vec<&str> = matching.iter().map(|b| b.port.as_str()).collect();
         ports.sort();
         ports.dedup();
-        let alone = ports.len() == 1 && delay.ports.iter().all(|p| glob_match(p, ports[0]) || glob_match(p, &format!("{}[0]", ports[0])));
         let covered = delay.ports.iter().all(|p| ports.iter().any(|port| names_port(p, port)));
         let mut text = String::new();
-        if !alone && !covered {
+        if !covered {
             for line in command.first_line..=command.last_line.min(lines.len()) {
                 text += lines[line - 1];
                 text.push('\n');
@@ -63,8 +71,11 @@ pub fn rewrite(sdc: &Sdc, budgets: &[PortBudget], corner: Corner) -> Result<Stri
             if own.iter().any(|b| !b.max_ps.is_finite() || !b.min_ps[corner as usize].is_finite()) {
                 return Err(Error::internal(format!("no {} budget for {} of {} at the {} corner", name, port, sdc.name, corner.name())));
             }
-            let scalar = delay.ports.iter().any(|p| glob_match(p, port));
-            let target = if alone { delay.ports.join(" ") } else if scalar { port.to_string() } else { format!("{}[*]", port) };
+            let target = if own[0].width == 1 {
+                port.to_string()
+            } else {
+                format!("{}[*]", port)
+            };
             if delay.max.is_some() {
                 text += &format!("{} -clock {} -max {} [get_ports {{{}}}]\n", name, delay.clock, format_ps(max), target);
             }
@@ -129,7 +140,7 @@ mod tests {
     }
 
     fn budget(inst: &str, port: &str, kind: DelayKind, max: f64, min: [f64; 2]) -> PortBudget {
-        PortBudget { master: "tile".into(), inst: inst.into(), port: port.into(), kind, max_ps: max, min_ps: min }
+        PortBudget { master: "tile".into(), inst: inst.into(), port: port.into(), width: 8, kind, max_ps: max, min_ps: min }
     }
 
     #[test]

@@ -1,0 +1,13 @@
+create_clock -name clk -period 400 [get_ports clk]
+
+set_input_delay -max 300 -clock clk [get_ports {w_flit_i[*]}]
+set_input_delay -min 0 -clock clk [get_ports {w_flit_i[*]}]
+set_input_delay -max 250 -clock clk [get_ports {w_*_i*}]
+set_input_delay -min 5 -clock clk [get_ports {w_flit_i[2] w_credit_i}]
+
+set_output_delay -max 300 -clock clk [get_ports {e_flit_o[*]}]
+set_output_delay -min 0 -clock clk [get_ports {e_flit_o[*]}]
+set_output_delay -max 300 -clock clk [get_ports e_credit_o]
+set_output_delay -min 0 -clock clk [get_ports e_credit_o]
+set_input_delay -max 300 -clock clk [get_ports e_credit_i]
+set_input_delay -min 0 -clock clk [get_ports e_credit_i]
