@@ -56,12 +56,12 @@ open (see Known issues).
 | item | state | figure and where it comes from |
 |---|---|---|
 | CI (`bash .ci/run`, fresh clone, empty HOME) | met | passes at 5b0410d in 24 min 39 s beside a full-size busplan run on 14 threads, and at ea42c6a in 22 min 51 s beside a detailed route (10 min 46 s at 7f7142b beside a busplan run); the small case's plan step took 250 to 300 s on one thread under that load |
-| busplan unit and integration tests | 16 listed misses | 217 passed, 16 failed at ea42c6a (CI; `tests/known-failures.txt`), with tests/partition_budgets.rs (52c124b), whose two misses 0cbc53a mended |
+| busplan unit and integration tests | 16 listed misses | 222 passed, 16 failed at a4af5fe (`scripts/cargo-test.sh`; `tests/known-failures.txt`), with tests/partition_budgets.rs (52c124b, a4af5fe), whose six misses 0cbc53a and a4af5fe mended; 217 passed at ea42c6a in CI |
 | small case end to end (plan, replay, stock place, placement check, timing at both corners, netlist simulation, equivalence) | met on the small case | 15 passed, 0 failed at ea42c6a (CI); 21 of 23 links closed, the 2 open ones staged and open by design (credit loop 8 > depth 7); root tree of 3 nodes, round trip 11 < 21; 200 flops, 401 repeaters (0cbc53a) |
 | planted faults (`tests/faults/table.tsv`) | met | 4 of 4 caught at ea42c6a (CI), one of them in constraints; F01 follows its line, rewritten in 5fbffb2 |
 | busplan against OpenSTA on its own segments (R6) | met on the unit and small cases | 0 optimistic segments at 99a76f5 (doc/busplan.rst, Calibration) |
 | chip bench at the pins, both arrangements | met | 34 passed, 0 failed at 314efaa (`make sim-chip`) |
-| chip bench line coverage | met on earlier RTL | 98.8% of 491 lines at a22bacf; not measured again on the RTL of e89869f |
+| chip bench line coverage | met | 98.9% of 565 lines at a4af5fe (`make cov-chip`, 20 runs of both arrangements passed; the RTL last changed in bef7bf4); missed: rtl/chip.sv's bank_at function (4 lines, run only at elaboration), an empty default arm in root.sv, and and the network interface's line that sets response_error, not reached in those runs |
 | staged mesh simulation, one stage on every link (R8 included) | met on RTL; run on the replayed full-size netlist | 4 passed, 0 failed at 314efaa (`make sim-mesh`); on the replayed netlist of the plan run (4c7561d) 3 passed and full_rate failed, with runs of 6 flits on two links that busplan staged past their credit loop (runs/top/plan/rebalanced) |
 | protocol models | met | 24 of 24 configurations give their expected result at e89869f (`make model`) |
 | equivalence check (R14) | met on cases and on the replayed full-size netlist | 30 cases as expected at ea42c6a (`make equiv-cases`), open links with stages included; full-size synthetic netlist of 55,383 cells proved in 62 to 68 s; the replayed netlist of the plan run (4c7561d) equal to the original with its planned stages, 3,835 bits in 26 s (runs/top/plan/rebalanced) |
@@ -128,10 +128,10 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
    view arcs as they were before the budgets moved to the partition's own frame and the views
    took the partition SDC's derates (R10, 25131e9). Two more, from tests/partition_budgets.rs,
    found faults that 0cbc53a mended (the grid's partial last column beyond the die, and a
-   budget command listing only planned bits). Not mended: a budget command whose pattern matches
-   a single planned port, such as `{w_*}`, is rewritten with that pattern, which puts the
-   planned budget on every port it matches, and a pattern is matched only against a port's name
-   and its bit 0, so `w_flit_i[1*]` is not seen as covering the port. No SDC here has either form.
+   budget command listing only planned bits). Two more faults of the budget rewrite were mended
+   in a4af5fe, with tests from the manual that failed before: a command whose wildcard pattern
+   matched one planned port (`{w_*}`) was rewritten with that pattern, and a pattern on some bits
+   (`w_flit_i[1*]`) was not seen as covering the port. No SDC of the test chip has either form.
 7. At a partition output the hold floor is the stand-in flop's fastest clock-to-output without the
    0.9 early cell factor that the delay model applies to every other early cell delay. Applying it
    would take about 2 ps of hold slack from such segments. It is left as it is and listed.
