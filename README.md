@@ -55,7 +55,7 @@ open (see Known issues).
 
 | item | state | figure and where it comes from |
 |---|---|---|
-| CI (`bash .ci/run`, fresh clone, empty HOME) | met | passes at 5b0410d in 24 min 39 s beside a full-size busplan run on 14 threads, and at ea42c6a in 22 min 51 s beside a detailed route (10 min 46 s at 7f7142b beside a busplan run); the small case's plan step took 250 to 300 s on one thread under that load |
+| CI (`bash .ci/run`, fresh clone, empty HOME) | met | passes at aa494ab in 18 min 06 s beside full-size flat timing, at 5b0410d in 24 min 39 s beside a busplan run on 14 threads, and at ea42c6a in 22 min 51 s beside a detailed route (10 min 46 s at 7f7142b beside a busplan run); the small case's plan step took 250 to 300 s on one thread under that load |
 | busplan unit and integration tests | 16 listed misses | 222 passed, 16 failed at a4af5fe (`scripts/cargo-test.sh`; `tests/known-failures.txt`), with tests/partition_budgets.rs (52c124b, a4af5fe), whose six misses 0cbc53a and a4af5fe mended; 217 passed at ea42c6a in CI |
 | small case end to end (plan, replay, stock place, placement check, timing at both corners, netlist simulation, equivalence) | met on the small case | 15 passed, 0 failed at ea42c6a (CI); 21 of 23 links closed, the 2 open ones staged and open by design (credit loop 8 > depth 7); root tree of 3 nodes, round trip 11 < 21; 200 flops, 401 repeaters (0cbc53a) |
 | planted faults (`tests/faults/table.tsv`) | met | 4 of 4 caught at ea42c6a (CI), one of them in constraints; F01 follows its line, rewritten in 5fbffb2 |
@@ -74,8 +74,9 @@ open (see Known issues).
 | busplan on the full-size floorplan | run; every link timed to close, 52 open for their credit loops; replayed, placed and routed | root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 59,681 repeaters since the per-corner budgets (56,404 at eb604f1); 1,995 s on 14 threads in `make top-plan` at 4c7561d (567 s at eb604f1); R10 re-timing met on all three masters (runs/top/plan/README.md, runs/top/plan/rebalanced) |
 | nominal and owner's runs at full size on arrangement A | owner's routed, extracted and timed flat; nominal through the tree step | owner's (aabf8ac): 3,252 stage flops, setup -1,271 ps and hold +3.8 ps after the tree, first global route 0 overflow, detailed route 4 violations (2 shorts to VDD on M5); flat timing after routing: 54 of 55 links miss setup at the slow corner (worst -2,135.5 ps, cfg_req), 22 miss hold at the fast corner (worst -641.6 ps), walker 0 failures (runs/top/owner/README.md); nominal (1df9e4e): setup -5,116 ps after the tree (unstaged root bus), hold met (runs/top/nominal/README.md) |
 | plan run routed and extracted (plan of cab64e1, flow of aabf8ac) | run, does not close | detailed route 3 violations (VDD on M5 at the owner's spot), 0 overflow; flat timing: 51 of 55 buses miss setup at the slow corner (worst -1,223.5 ps), 39 miss hold at the fast corner (worst -1,036.2 ps), against 0 to 14 ps predicted; the tree step's repair removed 1,972 buffers; final report stops on PSM-0069, no GDS or signoff DRC; nominal global route overflows by 53,504 at the root (runs/top/plan/routed/README.md) |
+| plan run at 32312dc (buffered tree, padding from the root down) | through global routing; timed flat on estimated parasitics | tree 2,744 to 2,797 ps below the mux with 10,502 pads; after the tree step 2,963 endpoints failing setup (worst host_req_ready, -666.5 ps), 502 hold buffers, hold +10.4 ps; global route 0 overflow, 4,158,500 um; detailed route stopped in its second pass (first pass 79 min, 6,195 violations); flat timing of the globally routed netlist on placement-estimated parasitics: 33 of 55 buses miss setup at the slow corner (worst -112.0 ps, cfg_rsp; first cause the clock derate on 29 of them), none misses hold at either corner, 22 meet both; walker 0 failures, equivalence PASS (runs/top/plan/tree) |
 | plan run at 4c7561d (planned cells held through the tree step's setup repair, sinks balanced again after legalization) | through global routing | tree 3,701 to 3,825 ps below the mux with 21,651 padding buffers; after the tree step setup -666.5 ps (host_req_ready) on 7,502 endpoints and hold -179.5 ps; global route 0 overflow, 4,499,445 um; check_clock: 363 of 377 segments over their planned clock cost at slow, 287 at fast; detailed routing stopped in its second pass after a first pass of 94 min that left 8,897 violations, so no routed figures (runs/top/plan/rebalanced) |
-| zero setup and hold violations on planned links at both corners, no new DRC, no overflow, other paths no worse, 15% fewer cells than the owner's script | open, missed | the routed plan run of aabf8ac misses setup on 51 and hold on 39 of 55 buses and has 3 detailed-route violations; the nominal run has no routed reference for other paths, and the count has one link closed by both runs (runs/top/plan/routed) |
+| zero setup and hold violations on planned links at both corners, no new DRC, no overflow, other paths no worse, 15% fewer cells than the owner's script | open, missed | the plan run of 32312dc, timed flat before detailed routing on estimated parasitics, misses setup on 33 of 55 buses at the slow corner and meets hold on all; it has no detailed route; the one link that both it and the owner's routed run close has 28 cells against the owner's 8 (runs/top/plan/tree); the routed run of aabf8ac misses setup on 51 and hold on 39 of 55 buses (runs/top/plan/routed) |
 | arrangement B and the netlist drop | open | not started |
 
 ## Known issues
@@ -90,6 +91,10 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
    (runs/top/plan/README.md, eb604f1). The specification's depth and the floorplan's link lengths
    (0.64 to 2.27 reaches) contradict each other; the depth, the timeout and the budgets were not
    changed. The plan holds only while the built tree stays within 1,800 ps below the mux (item 3).
+   With the tree at about 2,800 ps, flat timing of the plan run of 32312dc on estimated
+   parasitics misses setup on 33 of 55 buses by up to 112.0 ps at the slow corner, 29 of them
+   first through the clock derate (runs/top/plan/tree). Planning with the built latency, or a
+   tree within the planned one, was not done.
 2. The owner's script stages each bus at one reach along its channel path. Under the built clock
    tree every segment pays the derate on the whole latency below the mux, and after the tree step
    the owner's full-size run missed setup by up to 1,271 ps (u_root/cfg_rsp_i[19]) with 6,015
@@ -232,3 +237,19 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     which runs serially). It was not profiled further. On the small case busplan runs on one
     thread, and beside a full-size run it took 250 to 300 s, which passed the CI's old 300 s
     limit for that step (ea42c6a raised it to 900 s).
+28. The plan run of 32312dc has no detailed route. Its first pass took 79 min on 14 threads and
+    left 6,195 violations; the second had reached 2,153 at 60% after 51 min when it was stopped
+    to time the run within the session. Its flat timing therefore runs on the globally routed
+    netlist with placement-estimated parasitics (flow/top/grt_parasitics.tcl), which leave out
+    the routes' detours. OpenROAD's estimate from the global routes of the reloaded database
+    (`estimate_parasitics -global_routing`) reported routes missing to over 1,000 pins (EST-0026)
+    and wrote parasitics for 31,712 of 87,169 nets, so it was not used; the cause was not found.
+29. flow/sta/causes.tcl stops on cfg_rsp ("no setup path for a segment", and "no hold path" at the
+    fast corner) on the plan run of 32312dc, so it gives no cause for cfg_rsp and core_reset.
+    flow/top/compare.tcl exits 0 when it can judge the cell-count bar, whether the bar is met or
+    missed; the bar's verdict is in its last line.
+30. The tree's padding is balanced on placement parasitics at the slow corner only. The pads,
+    almost all cell delay, and the trunk, mostly wire, scale differently between the corners and
+    with the parasitics' model, and the local trees below the pin buffers take more than the 150
+    ps that busplan assumes (item 22). After legalization the second round removes pads from
+    stacks that ended late one at a time, and left the latest sink 31 ps over its target.

@@ -39,3 +39,52 @@ The step took 24 min and 16.5 GB. The worst setup endpoint is a host path, as on
 (README, known issues).
 
 Global route: 0 overflow, 4,158,500 um (4,499,445 at 4c7561d), 22.7 min in all and 24.9 GB.
+
+## Detailed route, stopped
+
+The first pass of detailed routing took 79 min on 14 threads (part of it beside a cargo test run)
+and left 6,195 violations, against 8,897 after 94 min at 4c7561d, at 31.3 GB. The second pass had
+reached 2,153 violations at 60% after 51 min when it was stopped, so that the session could time
+the run. The run therefore has no routed database, extraction or DRC figure.
+
+## Flat timing before detailed routing
+
+flow/top/grt_parasitics.tcl writes the globally routed database as a netlist and its estimated
+parasitics as SPEF. flow/sta/flat.tcl then times the chip flat on them, with the masters' routed
+netlists and extracted parasitics, and flow/top/linktable.tcl, flow/sta/causes.tcl and
+flow/top/compare.tcl read the result (flat_*_func.txt, links.txt, causes.txt, compare.txt).
+
+The estimate from the global routes (`estimate_parasitics -global_routing` on the reloaded
+5_1_grt.odb) cannot serve. It reported routes missing to more than 1,000 pins (EST-0026, cut
+off at its message limit) and wrote parasitics for 31,712 of the 87,169 nets, so most nets were
+timed as ideal wires; on it the sinks of one segment differed by 570 ps. The figures below use
+the placement estimate instead (`ESTIMATE=placement`, 86,050 nets), the same model that the tree
+was balanced and the tree step repaired with. They are an estimate, not sign-off, and the
+global routes' detours are not in them.
+
+| 55 buses | slow corner | fast corner |
+|---|---|---|
+| func mode, buses missing setup | 33 (worst -112.0 ps, cfg_rsp) | 0 |
+| func mode, buses missing hold | 0 (worst +81.3 ps) | 0 (worst +30.9 ps) |
+| test mode, buses missing setup or hold | 0 | 0 |
+| other paths of clk_core, setup / hold | +0.6 / +47.0 ps | +261.9 / +12.2 ps |
+| host paths (hclk), setup | -493.3 ps | +85.6 ps |
+| reset max-delay paths | -49.6 ps | +241.3 ps |
+
+22 of 55 buses meet setup and hold at both corners in both modes. The routed run of aabf8ac met
+setup on 4 and hold on 16 of 55 buses, on extracted parasitics (runs/top/plan/routed). causes.tcl
+names the clock derate as the first cause of 29 of the 31 setup misses it reached: each segment
+pays 5% of the built latency below its flops' common point on each clock path, and the tree is
+about 1,000 ps over the 1,800 ps that busplan planned with. The other two are skew inside a
+partition (credit_0_0_e, flit_1_0_w). Both causes runs stopped on cfg_rsp ("no setup path" and
+"no hold path for a segment") and so did not reach core_reset. The host and reset paths miss as
+in every run (README, known issues).
+
+Only credit_0_0_s closes in both this run and the owner's routed run; there the plan has 28 cells
+against the owner's 8 (compare.txt), so the cell-count bar is missed on the one link it can be
+judged on.
+
+The walker found every bus's stages with no failure on the globally routed netlist, and the
+equivalence check proved that netlist equal to the original with its planned stages (3,835 bits,
+86 planned pins, proof 28.9 s). The link table fails, as it must, for want of a detailed-route
+DRC report. Global route overflow is 0.
