@@ -72,7 +72,7 @@ open (see Known issues).
 | arrangement A floorplan at the measured reach | built | R = 750 um, die 2903.5 x 2440.3 um, 31,723 rows, 89 blockages (cc48aed); link lengths 0.64 to 2.27 R, root bus 3.25 to 3.28 R (doc/floorplan.rst) |
 | top-level clock tree | built, over the planned latency | buffered tree with padding from the root down (32312dc): plan run 2,744 to 2,797 ps below the mux at the slow corner with 10,502 pads, against 3,701 to 3,825 ps with 21,651 pads for the shared chains of 4c7561d and the SDC's 1,800 ps; check_clock 207 of 377 segments over plan at slow, 93 at fast (runs/top/plan/tree, doc/floorplan.rst, Clock tree) |
 | busplan on the full-size floorplan | run; every link timed to close, 52 open for their credit loops; replayed, placed and routed | root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 59,681 repeaters since the per-corner budgets (56,404 at eb604f1); 1,995 s on 14 threads in `make top-plan` at 4c7561d (567 s at eb604f1); R10 re-timing met on all three masters (runs/top/plan/README.md, runs/top/plan/rebalanced) |
-| nominal and owner's runs at full size on arrangement A | owner's routed, extracted and timed flat; nominal through the tree step | owner's (aabf8ac): 3,252 stage flops, setup -1,271 ps and hold +3.8 ps after the tree, first global route 0 overflow, detailed route 4 violations (2 shorts to VDD on M5); flat timing after routing: 54 of 55 links miss setup at the slow corner (worst -2,135.5 ps, cfg_req), 22 miss hold at the fast corner (worst -641.6 ps), walker 0 failures (runs/top/owner/README.md); nominal (1df9e4e): setup -5,116 ps after the tree (unstaged root bus), hold met (runs/top/nominal/README.md) |
+| nominal and owner's runs at full size on arrangement A | owner's routed, extracted and timed flat; nominal through the tree step | owner's (aabf8ac): 3,252 stage flops, setup -1,271 ps and hold +3.8 ps after the tree, first global route 0 overflow, detailed route 4 violations (2 shorts to VDD on M5); flat timing after routing: 54 of 55 links miss setup at the slow corner (worst -2,135.5 ps, cfg_req), 22 miss hold at the fast corner (worst -641.6 ps), walker 0 failures (runs/top/owner/README.md); nominal (1df9e4e): setup -5,116 ps after the tree (unstaged root bus), hold met (runs/top/nominal/README.md); owner's run with the buffered tree (32312dc), tree step and flat timing on placement-estimated parasitics: all 55 buses miss setup at the slow corner (worst -1,276.8 ps, cfg_rsp), none misses hold (runs/top/owner/tree) |
 | plan run routed and extracted (plan of cab64e1, flow of aabf8ac) | run, does not close | detailed route 3 violations (VDD on M5 at the owner's spot), 0 overflow; flat timing: 51 of 55 buses miss setup at the slow corner (worst -1,223.5 ps), 39 miss hold at the fast corner (worst -1,036.2 ps), against 0 to 14 ps predicted; the tree step's repair removed 1,972 buffers; final report stops on PSM-0069, no GDS or signoff DRC; nominal global route overflows by 53,504 at the root (runs/top/plan/routed/README.md) |
 | plan run at 32312dc (buffered tree, padding from the root down) | through global routing; timed flat on estimated parasitics | tree 2,744 to 2,797 ps below the mux with 10,502 pads; after the tree step 2,963 endpoints failing setup (worst host_req_ready, -666.5 ps), 502 hold buffers, hold +10.4 ps; global route 0 overflow, 4,158,500 um; detailed route stopped in its second pass (first pass 79 min, 6,195 violations); flat timing of the globally routed netlist on placement-estimated parasitics: 33 of 55 buses miss setup at the slow corner (worst -112.0 ps, cfg_rsp; first cause the clock derate on 29 of them), none misses hold at either corner, 22 meet both; walker 0 failures, equivalence PASS (runs/top/plan/tree) |
 | plan run at 4c7561d (planned cells held through the tree step's setup repair, sinks balanced again after legalization) | through global routing | tree 3,701 to 3,825 ps below the mux with 21,651 padding buffers; after the tree step setup -666.5 ps (host_req_ready) on 7,502 endpoints and hold -179.5 ps; global route 0 overflow, 4,499,445 um; check_clock: 363 of 377 segments over their planned clock cost at slow, 287 at fast; detailed routing stopped in its second pass after a first pass of 94 min that left 8,897 violations, so no routed figures (runs/top/plan/rebalanced) |
@@ -102,6 +102,11 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
    It does not close. It was routed in detail with 4 violations left, two of them shorts to VDD
    on M5, and flat timing of the routed, extracted chip has 54 of 55 links missing setup at the
    slow corner (worst -2,135.5 ps) and 22 missing hold at the fast corner (worst -641.6 ps).
+   With the buffered tree of 32312dc (about 2,650 ps below the mux) the tree step still stops at
+   -1,272.8 ps, and flat timing of that step on placement-estimated parasitics has all 55 buses
+   missing setup at the slow corner, 44 of them first through the data path's cells
+   (runs/top/owner/tree). A shorter staging interval, which closing the owner's run would need,
+   was not tried; the owner's script is the frozen baseline.
 3. The top-level clock tree (doc/floorplan.rst, Clock tree) is built by the flow's own script, and
    busplan's plan holds only while it stays within the planned 1,800 ps below the mux at the slow
    corner: the same inputs at 2,000 ps close no link. The buffered tree of 32312dc (a trunk to
