@@ -172,7 +172,7 @@ define top_checks
 	cat $(TOP_BUILD)/$(1)/links.txt
 endef
 
-.PHONY: top-nominal top-owner top-plan top-retime top-walker-check
+.PHONY: top-nominal top-owner top-plan top-retime top-walker-check top-estimate
 top-nominal: top-floorplan
 	mkdir -p $(TOP_BUILD)/nominal
 	$(TOP_STAGE) $(TOP_BUILD)/nominal/stamps/measure.stamp \
@@ -254,6 +254,30 @@ top-plan: top-floorplan
 	  PLAN=$(TOP_BUILD)/plan/busplan/plan.json BUS=flow/top/chip_a.bus LEF="$(TOP_LEFS)" EQUIV_OUT=$(TOP_BUILD)/plan/equiv
 	tclsh flow/top/compare.tcl $(TOP_BUILD)/owner/links.txt $(TOP_BUILD)/plan/links.txt > $(TOP_BUILD)/plan/compare.txt; \
 	  status=$$?; cat $(TOP_BUILD)/plan/compare.txt; exit $$status
+
+# Flat timing of a run stopped before detailed routing: the netlist and placement-estimated
+# parasitics of one of its databases, e.g. make top-estimate RUN=plan STAGE=5_1_grt. The link table
+# then fails for want of a detailed-route DRC report, after printing the table.
+RUN ?= plan
+STAGE ?= 5_1_grt
+TOP_ESTIMATE = $(TOP_BUILD)/$(RUN)/est
+top-estimate:
+	mkdir -p $(TOP_ESTIMATE)/flat
+	cp $(TOP_BUILD)/nominal/start.odb.links $(TOP_ESTIMATE)/start.odb.links
+	env ESTIMATE=placement DB=$(call TOP_RESULTS,$(RUN))/$(STAGE).odb VIEWS=$(TOP_VIEW_DIR) SDC=$(call TOP_RESULTS,$(RUN))/$(STAGE).sdc \
+	  SPEF=$(TOP_ESTIMATE)/chip.spef NETLIST=$(TOP_ESTIMATE)/chip.v \
+	  openroad -no_init -exit flow/top/grt_parasitics.tcl > $(TOP_ESTIMATE)/estimate.log 2>&1 || { tail -5 $(TOP_ESTIMATE)/estimate.log; exit 1; }
+	env WALK_NETLIST=$(TOP_ESTIMATE)/chip.v WALK_LIBS="$(TOP_CELL_LIBS_SLOW) $(TOP_LIBS_SLOW)" WALK_BUS=flow/top/chip_a.bus \
+	  WALK_OUT=$(TOP_ESTIMATE)/walk.txt sta -no_init -exit flow/walker/walk.tcl > $(TOP_ESTIMATE)/walk.log 2>&1 \
+	  || { tail -3 $(TOP_ESTIMATE)/walk.log; exit 1; }
+	for corner in slow fast; do for mode in func test; do \
+	  env FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=flow/top/chip_$${mode}.sdc FLAT_BUS=flow/top/chip_a.bus \
+	    FLAT_OUT=$(TOP_ESTIMATE)/flat/$${corner}_$${mode}.txt FLAT_TOP_NETLIST=$(TOP_ESTIMATE)/chip.v FLAT_TOP_SPEF=$(TOP_ESTIMATE)/chip.spef \
+	    FLAT_PARTITIONS="$(if $(TOP_PARTITION_NETLISTS),$(TOP_PARTITION_NETLISTS),$(foreach m,tile bank root,{$(m) $(TOP_VIEW_DIR)/$(m)_$${corner}.lib}))" \
+	    sta -no_init -exit flow/sta/flat.tcl > $(TOP_ESTIMATE)/flat_$${corner}_$${mode}.log 2>&1 || exit 1; \
+	done; done
+	tclsh flow/top/linktable.tcl $(TOP_ESTIMATE) $(call TOP_RESULTS,$(RUN)) $(if $(filter plan,$(RUN)),$(TOP_BUILD)/plan/busplan/report.txt) \
+	  > $(TOP_ESTIMATE)/links.txt; status=$$?; cat $(TOP_ESTIMATE)/links.txt; exit $$status
 
 top-retime:
 	$(call top_retime,tile)

@@ -43,6 +43,7 @@ Full-size work runs outside CI:
 | `make reach` | routed, extracted buffered-wire segments on M4 and M7 and the reach table |
 | `make masters` | the three masters through ORFS at P, with their abstracts |
 | `make top-nominal`, `make top-owner`, `make top-plan` | the top level of arrangement A with no edits, with the owner's fixed-interval staging, and with busplan |
+| `make top-estimate RUN=plan STAGE=5_1_grt` | flat timing, walker and link table of a run stopped before detailed routing, on one of its databases with placement-estimated parasitics |
 | `make full-a` | the masters, the reach and the three top-level runs in turn, from a clean checkout |
 | `make sim-chip-full`, `make cov-chip`, `make sim-mesh` | long chip runs, line coverage, the staged mesh simulation |
 

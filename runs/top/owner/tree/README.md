@@ -3,7 +3,7 @@
 `make top-owner TOP_THREADS=14` at 32312dc rebuilt the owner's staging (3,252 stage flops) and
 placement from the committed files and built the buffered tree of doc/floorplan.rst. The run was
 stopped after the tree step, and flat timing ran on that database with placement-estimated
-parasitics (flow/top/grt_parasitics.tcl, flow/sta/flat.tcl), as for the plan run of the same
+parasitics (the commands of `make top-estimate RUN=owner STAGE=4_cts`, run in parallel, and flow/sta/causes.tcl by hand), as for the plan run of the same
 commit (runs/top/plan/tree). These are estimates before routing, not sign-off.
 
 ## Tree step

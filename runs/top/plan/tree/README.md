@@ -49,10 +49,11 @@ the run. The run therefore has no routed database, extraction or DRC figure.
 
 ## Flat timing before detailed routing
 
-flow/top/grt_parasitics.tcl writes the globally routed database as a netlist and its estimated
-parasitics as SPEF. flow/sta/flat.tcl then times the chip flat on them, with the masters' routed
-netlists and extracted parasitics, and flow/top/linktable.tcl, flow/sta/causes.tcl and
-flow/top/compare.tcl read the result (flat_*_func.txt, links.txt, causes.txt, compare.txt).
+`make top-estimate RUN=plan STAGE=5_1_grt` (the same commands, run here in parallel before the
+target existed) has flow/top/grt_parasitics.tcl write the globally routed database as a netlist
+and its estimated parasitics as SPEF. flow/sta/flat.tcl then times the chip flat on them, with the masters' routed
+netlists and extracted parasitics, and flow/top/linktable.tcl reads the result; flow/sta/causes.tcl and
+flow/top/compare.tcl were run on it by hand (flat_*_func.txt, links.txt, causes.txt, compare.txt).
 
 The estimate from the global routes (`estimate_parasitics -global_routing` on the reloaded
 5_1_grt.odb) cannot serve. It reported routes missing to more than 1,000 pins (EST-0026, cut
