@@ -49,8 +49,8 @@ the run. The run therefore has no routed database, extraction or DRC figure.
 
 ## Flat timing before detailed routing
 
-`make top-estimate RUN=plan STAGE=5_1_grt` (the same commands, run here in parallel before the
-target existed) has flow/top/grt_parasitics.tcl write the globally routed database as a netlist
+`make top-estimate RUN=plan STAGE=5_1_grt` (run at 763cd26 after the same commands had run here
+in parallel; its four flat reports equal theirs, and it fails, as it must, at the link table) has flow/top/grt_parasitics.tcl write the globally routed database as a netlist
 and its estimated parasitics as SPEF. flow/sta/flat.tcl then times the chip flat on them, with the masters' routed
 netlists and extracted parasitics, and flow/top/linktable.tcl reads the result; flow/sta/causes.tcl and
 flow/top/compare.tcl were run on it by hand (flat_*_func.txt, links.txt, causes.txt, compare.txt).
