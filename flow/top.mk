@@ -151,23 +151,30 @@ TOP_OWNER = env OWNER_DB=$(TOP_FLOORPLAN)/floorplan.odb OWNER_BUS=$(CURDIR)/flow
 	  OWNER_REACH=$(TOP_REACH) OWNER_OUT=$(TOP_BUILD)/$(1)/start.odb OWNER_MEASURE=$(2) \
 	  openroad -no_init -exit flow/owner/stage.tcl > $(TOP_BUILD)/$(1)/start.log 2>&1
 
-# walker, flat timing at both corners in both modes, and the link table
 TOP_CELL_LIBS_SLOW = $(wildcard $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)
-define top_checks
-	$(TOP_STAGE) $(TOP_BUILD)/$(1)/stamps/walk.stamp "$(call TOP_RESULTS,$(1))/6_final.v flow/walker/walk.tcl flow/top/chip_a.bus" \
-	  env WALK_NETLIST=$(call TOP_RESULTS,$(1))/6_final.v WALK_LIBS="$(TOP_CELL_LIBS_SLOW) $(TOP_LIBS_SLOW)" \
-	  WALK_BUS=flow/top/chip_a.bus WALK_OUT=$(TOP_BUILD)/$(1)/walk.txt \
-	  sh -c 'sta -no_init -exit flow/walker/walk.tcl > $(TOP_BUILD)/$(1)/walk.log 2>&1 || { tail -3 $(TOP_BUILD)/$(1)/walk.log; exit 1; }'
+
+# walker and flat timing at both corners in both modes of a netlist ($(2)) and its parasitics
+# ($(3)), with stamps and reports in $(1)
+define top_timing
+	$(TOP_STAGE) $(1)/stamps/walk.stamp "$(2) flow/walker/walk.tcl flow/top/chip_a.bus" \
+	  env WALK_NETLIST=$(2) WALK_LIBS="$(TOP_CELL_LIBS_SLOW) $(TOP_LIBS_SLOW)" \
+	  WALK_BUS=flow/top/chip_a.bus WALK_OUT=$(1)/walk.txt \
+	  sh -c 'sta -no_init -exit flow/walker/walk.tcl > $(1)/walk.log 2>&1 || { tail -3 $(1)/walk.log; exit 1; }'
 	for corner in slow fast; do for mode in func test; do \
-	  $(TOP_STAGE) $(TOP_BUILD)/$(1)/stamps/flat_$${corner}_$${mode}.stamp \
-	    "$(call TOP_RESULTS,$(1))/6_final.v $(call TOP_RESULTS,$(1))/6_final.spef flow/sta/flat.tcl flow/top/chip_$${mode}.sdc" \
+	  $(TOP_STAGE) $(1)/stamps/flat_$${corner}_$${mode}.stamp \
+	    "$(2) $(3) flow/sta/flat.tcl flow/top/chip_$${mode}.sdc" \
 	    env FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=flow/top/chip_$${mode}.sdc FLAT_BUS=flow/top/chip_a.bus \
-	    FLAT_OUT=$(TOP_BUILD)/$(1)/flat/$${corner}_$${mode}.txt FLAT_LOG=$(TOP_BUILD)/$(1)/flat_$${corner}_$${mode}.log \
-	    FLAT_TOP_NETLIST=$(call TOP_RESULTS,$(1))/6_final.v \
-	    FLAT_TOP_SPEF=$(call TOP_RESULTS,$(1))/6_final.spef \
+	    FLAT_OUT=$(1)/flat/$${corner}_$${mode}.txt FLAT_LOG=$(1)/flat_$${corner}_$${mode}.log \
+	    FLAT_TOP_NETLIST=$(2) \
+	    FLAT_TOP_SPEF=$(3) \
 	    FLAT_PARTITIONS="$(if $(TOP_PARTITION_NETLISTS),$(TOP_PARTITION_NETLISTS),$(foreach m,tile bank root,{$(m) $(TOP_VIEW_DIR)/$(m)_$${corner}.lib}))" \
 	    sh -c 'sta -no_init -exit flow/sta/flat.tcl > $$FLAT_LOG 2>&1 || { tail -3 $$FLAT_LOG; exit 1; }' \
 	  || exit 1; done; done
+endef
+
+# walker, flat timing and the link table of a routed run
+define top_checks
+	$(call top_timing,$(TOP_BUILD)/$(1),$(call TOP_RESULTS,$(1))/6_final.v,$(call TOP_RESULTS,$(1))/6_final.spef)
 	tclsh flow/top/linktable.tcl $(TOP_BUILD)/$(1) $(call TOP_RESULTS,$(1)) $(if $(filter plan,$(1)),$(TOP_BUILD)/plan/busplan/report.txt) > $(TOP_BUILD)/$(1)/links.txt
 	cat $(TOP_BUILD)/$(1)/links.txt
 endef
@@ -267,15 +274,7 @@ top-estimate:
 	env ESTIMATE=placement DB=$(call TOP_RESULTS,$(RUN))/$(STAGE).odb VIEWS=$(TOP_VIEW_DIR) SDC=$(call TOP_RESULTS,$(RUN))/$(STAGE).sdc \
 	  SPEF=$(TOP_ESTIMATE)/chip.spef NETLIST=$(TOP_ESTIMATE)/chip.v \
 	  openroad -no_init -exit flow/top/grt_parasitics.tcl > $(TOP_ESTIMATE)/estimate.log 2>&1 || { tail -5 $(TOP_ESTIMATE)/estimate.log; exit 1; }
-	env WALK_NETLIST=$(TOP_ESTIMATE)/chip.v WALK_LIBS="$(TOP_CELL_LIBS_SLOW) $(TOP_LIBS_SLOW)" WALK_BUS=flow/top/chip_a.bus \
-	  WALK_OUT=$(TOP_ESTIMATE)/walk.txt sta -no_init -exit flow/walker/walk.tcl > $(TOP_ESTIMATE)/walk.log 2>&1 \
-	  || { tail -3 $(TOP_ESTIMATE)/walk.log; exit 1; }
-	for corner in slow fast; do for mode in func test; do \
-	  env FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=flow/top/chip_$${mode}.sdc FLAT_BUS=flow/top/chip_a.bus \
-	    FLAT_OUT=$(TOP_ESTIMATE)/flat/$${corner}_$${mode}.txt FLAT_TOP_NETLIST=$(TOP_ESTIMATE)/chip.v FLAT_TOP_SPEF=$(TOP_ESTIMATE)/chip.spef \
-	    FLAT_PARTITIONS="$(if $(TOP_PARTITION_NETLISTS),$(TOP_PARTITION_NETLISTS),$(foreach m,tile bank root,{$(m) $(TOP_VIEW_DIR)/$(m)_$${corner}.lib}))" \
-	    sta -no_init -exit flow/sta/flat.tcl > $(TOP_ESTIMATE)/flat_$${corner}_$${mode}.log 2>&1 || exit 1; \
-	done; done
+	$(call top_timing,$(TOP_ESTIMATE),$(TOP_ESTIMATE)/chip.v,$(TOP_ESTIMATE)/chip.spef)
 	tclsh flow/top/linktable.tcl $(TOP_ESTIMATE) $(call TOP_RESULTS,$(RUN)) $(if $(filter plan,$(RUN)),$(TOP_BUILD)/plan/busplan/report.txt) \
 	  > $(TOP_ESTIMATE)/links.txt; status=$$?; cat $(TOP_ESTIMATE)/links.txt; exit $$status
 

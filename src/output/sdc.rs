@@ -20,7 +20,7 @@ fn names_port(name: &str, port: &str) -> bool {
 /// Whether a name as written may cover `port` or some of its bits: the port's name, its bit 0,
 /// or a bit pattern such as `w_flit_i[1*]` whose name part matches the port.
 fn covers_port(name: &str, port: &str) -> bool {
-    if glob_match(name, port) || glob_match(name, &format!("{}[0]", port)) || names_port(name, port) {
+    if glob_match(name, port) || glob_match(name, &format!("{}[0]", port)) {
         return true;
     }
     match name.strip_suffix(']').and_then(|rest| rest.rfind('[').map(|open| &rest[..open])) {
