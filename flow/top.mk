@@ -125,6 +125,11 @@ TOP_ROUTE_INPUTS = flow/top/pre_grt.tcl flow/top/post_grt.tcl flow/top/legalize.
 
 # the plan run's signals go on the layers that busplan times its corridors on (flow/top/pre_grt.tcl)
 TOP_PLAN_LAYERS = M4-M7
+# On those layers the route keeps some overflow, and the stock antenna repair after it left no
+# routes behind (EST-0005 at the next parasitics estimate). The platform has no antenna diode
+# (GRT-0246), so that repair has nothing to insert; the plan run skips it at global route and
+# keeps the repair after detailed routing.
+TOP_PLAN_ROUTE_ARGS = TOP_SIGNAL_LAYERS=$(TOP_PLAN_LAYERS) SKIP_ANTENNA_REPAIR=1
 
 # a run that keeps overflow after the router's iterations goes on, so that its overflow and DRC
 # are measured rather than lost with the run
@@ -141,8 +146,8 @@ define top_stages
 	    $(call TOP_ORFS,$(1)) do-place > $(TOP_BUILD)/$(1)/place.log 2>&1'
 	$(TOP_STAGE) $(TOP_BUILD)/$(1)/stamps/cts.stamp "$(call TOP_RESULTS,$(1))/3_place.odb $(TOP_CTS_INPUTS)" \
 	  sh -c '$(call TOP_ORFS,$(1)) do-cts SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL=$(CURDIR)/flow/top/post_cts.tcl > $(TOP_BUILD)/$(1)/cts.log 2>&1'
-	$(TOP_STAGE) $(TOP_BUILD)/$(1)/stamps/route.stamp "$(call TOP_RESULTS,$(1))/4_cts.odb $(TOP_ROUTE_INPUTS)$(if $(filter plan,$(1)), layers=$(TOP_PLAN_LAYERS))" \
-	  sh -c '$(if $(filter plan,$(1)),TOP_SIGNAL_LAYERS=$(TOP_PLAN_LAYERS)) GRT_SPEF=$(call TOP_RESULTS,$(1))/5_1_grt.spef GRT_NETLIST=$(call TOP_RESULTS,$(1))/5_1_grt.v \
+	$(TOP_STAGE) $(TOP_BUILD)/$(1)/stamps/route.stamp "$(call TOP_RESULTS,$(1))/4_cts.odb $(TOP_ROUTE_INPUTS)$(if $(filter plan,$(1)), plan=$(subst $(TOP_SPACE),_,$(TOP_PLAN_ROUTE_ARGS)))" \
+	  sh -c '$(if $(filter plan,$(1)),$(TOP_PLAN_ROUTE_ARGS)) GRT_SPEF=$(call TOP_RESULTS,$(1))/5_1_grt.spef GRT_NETLIST=$(call TOP_RESULTS,$(1))/5_1_grt.v \
 	    $(call TOP_ORFS,$(1)) do-route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/top/pre_grt.tcl \
 	    POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/top/post_grt.tcl SKIP_INCREMENTAL_REPAIR=$(TOP_SKIP_INCREMENTAL_REPAIR) \
 	    GLOBAL_ROUTE_ARGS="$(TOP_GRT_ARGS)" \
