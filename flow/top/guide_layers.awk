@@ -1,0 +1,35 @@
+# Guide length per layer of the planned nets in a global router's guide file (route.guide).
+#
+# usage: awk -f flow/top/guide_layers.awk [-v prefix=bp_] route.guide
+#
+# A guide file lists each net's name, then "(", one box a line "x1 y1 x2 y2 LAYER" in database
+# units (1 nm on this platform), then ")". Each box counts with its longer side, so a box of one
+# routing cell on a via stack counts one cell on each of its layers. Only nets whose names start
+# with the prefix count (bp_: the cells and nets that busplan's replay adds). A line of any other
+# form, or a file with no such net, stops the script with exit 1.
+BEGIN { if (prefix == "") prefix = "bp_"; dbu = 1000.0; state = "name"; bad = 0 }
+state == "name" && NF == 1 && $1 != "(" && $1 != ")" { net = $1; nets_all++; state = "open"; next }
+state == "open" && $0 == "(" { state = "box"; if (index(net, prefix) == 1) planned++; next }
+state == "box" && $0 == ")" { state = "name"; next }
+state == "box" && NF == 5 && $1 ~ /^-?[0-9]+$/ && $2 ~ /^-?[0-9]+$/ && $3 ~ /^-?[0-9]+$/ && $4 ~ /^-?[0-9]+$/ {
+  if (index(net, prefix) == 1) {
+    w = $3 - $1; h = $4 - $2
+    length_um[$5] += (w > h ? w : h) / dbu
+  }
+  next
+}
+{ printf "guide_layers: line %d not read: %s\n", NR, $0 > "/dev/stderr"; bad = 1; exit 1 }
+END {
+  if (bad) exit 1
+  if (state != "name") { print "guide_layers: the file ends inside a net" > "/dev/stderr"; exit 1 }
+  if (planned == 0) { printf "guide_layers: no net starts with %s among %d nets\n", prefix, nets_all > "/dev/stderr"; exit 1 }
+  printf "# guide length of %d nets starting with %s (of %d), m\n", planned, prefix, nets_all
+  for (layer in length_um) { total += length_um[layer] }
+  n = split("M1 M2 M3 M4 M5 M6 M7 M8 M9", order, " ")
+  for (i = 1; i <= n; i++) if (order[i] in length_um) {
+    printf "%s %.3f (%.1f%%)\n", order[i], length_um[order[i]] / 1e6, 100 * length_um[order[i]] / total
+    delete length_um[order[i]]
+  }
+  for (layer in length_um) printf "%s %.3f (%.1f%%)\n", layer, length_um[layer] / 1e6, 100 * length_um[layer] / total
+  printf "total %.3f\n", total / 1e6
+}
