@@ -200,6 +200,14 @@ driver to trim the spread moved the loads of the nets above as well and doubled 
 (tests of the first round on the plan run's placement, below). The spread therefore stays over
 busplan's skew allowance of 20 ps (README, known issues).
 
+Those passes estimate the clock wires from the placement (``set_wire_rc -clock -layer M6``). On
+the global routes most sinks arrive 20 to 60 ps earlier than that estimate, by different amounts,
+and a pad that drives a detour later, so the routing session balances the sinks once more on the
+routes' own parasitics (``flow/top/post_grt.tcl``, up to ``TOP_GRT_BALANCE`` passes, 3 by
+default). Its target is the floor of its first pass, with no restart, and every pass legalizes its
+pads and routes the nets it changed incrementally. With M4 and M5 in the clock's layer range the
+tree's sinks arrived up to 580 ps later, so the tree stays on M6 and M7 (``flow/top/pre_grt.tcl``).
+
 .. list-table:: Tree step of the plan run (slow corner, placement parasitics, ps after the ``clk_func`` edge; the mux output ``clk_core_o`` is reached at 787 ps in the run of 32312dc)
    :header-rows: 1
 

@@ -120,16 +120,17 @@ TOP_CTS_INPUTS = flow/top/post_cts.tcl flow/top/clock.tcl flow/top/balance.tcl f
 # 20 minutes and 24 GB, before its timing repair, so no run of this top would reach detailed
 # routing. Repair runs at placement and after the clock tree.
 TOP_SKIP_INCREMENTAL_REPAIR = 1
-TOP_ROUTE_INPUTS = flow/top/pre_grt.tcl flow/top/post_grt.tcl flow/top/legalize.tcl grt=$(subst $(TOP_SPACE),_,$(TOP_GRT_ARGS)) \
+TOP_ROUTE_INPUTS = flow/top/pre_grt.tcl flow/top/post_grt.tcl flow/top/balance.tcl flow/top/clock.tcl flow/top/legalize.tcl grt=$(subst $(TOP_SPACE),_,$(TOP_GRT_ARGS)) \
 	  skip_incremental_repair=$(TOP_SKIP_INCREMENTAL_REPAIR)
 
-# the plan run's signals go on the layers that busplan times its corridors on (flow/top/pre_grt.tcl)
+# The plan run's planned nets are routed on the layers that busplan times its corridors on (M4
+# to M7), every other signal on M2 to M7 (flow/top/pre_grt.tcl, TOP_PLANNED_LAYERS).
 TOP_PLAN_LAYERS = M4-M7
-# On those layers the route keeps some overflow, and the stock antenna repair after it left no
-# routes behind (EST-0005 at the next parasitics estimate). The platform has no antenna diode
-# (GRT-0246), so that repair has nothing to insert; the plan run skips it at global route and
-# keeps the repair after detailed routing.
-TOP_PLAN_ROUTE_ARGS = TOP_SIGNAL_LAYERS=$(TOP_PLAN_LAYERS) SKIP_ANTENNA_REPAIR=1
+# Such a route keeps some overflow, and the stock antenna repair after it left no routes behind
+# (EST-0005 at the next parasitics estimate). The platform has no antenna diode (GRT-0246), so
+# that repair has nothing to insert; the plan run skips it at global route and keeps the repair
+# after detailed routing.
+TOP_PLAN_ROUTE_ARGS = TOP_PLANNED_LAYERS=$(TOP_PLAN_LAYERS) SKIP_ANTENNA_REPAIR=1
 
 # a run that keeps overflow after the router's iterations goes on, so that its overflow and DRC
 # are measured rather than lost with the run

@@ -99,7 +99,15 @@ proc ::pad_delay_above {block iterm memo_name} {
   return $total
 }
 
-# Pads sinks to a target arrival in up to passes rounds: the given target, or else the latest
+# The parasitics that each pass estimates (estimate_parasitics -$::balance_parasitics), and the
+# procedures run around each pass's edits: after global routing (flow/top/post_grt.tcl) a pass
+# reads the global routes' parasitics and routes the nets it changed incrementally.
+if {![info exists ::balance_parasitics]} { set ::balance_parasitics placement }
+if {[info commands ::balance_edit_begin] eq ""} { proc ::balance_edit_begin {} {} }
+if {[info commands ::balance_edit_end] eq ""} { proc ::balance_edit_end {} {} }
+
+# Pads sinks to a target arrival in up to passes rounds: the given target, "floor" for the floor
+# of the first pass (see below), or else the latest
 # sink's arrival in the first round; returns the target. A sink that a round's pads, or their
 # legalization, made later than the target loses pads of its own stack again. With legalize set,
 # every round's pads are legalized before the next estimate, so that each round sees where they
@@ -115,7 +123,7 @@ proc ::balance_clock {tolerance cell step passes legalize {target ""} {restarts 
   set_propagated_clock [all_clocks]
 
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    estimate_parasitics -placement
+    estimate_parasitics -$::balance_parasitics
     set seen [dict create]
     set sinks {}
     foreach pin [concat [get_pins -quiet u_*/clk] [all_registers -edge_triggered -clock_pins]] {
@@ -149,6 +157,7 @@ proc ::balance_clock {tolerance cell step passes legalize {target ""} {restarts 
       set unpadded [expr {$value - [pad_delay_above $block [$block findITerm $name] pad_delay]}]
       if {$unpadded > $floor} { set floor $unpadded; set floor_sink $name }
     }
+    if {$target eq "floor"} { set target $floor }
     if {$target eq ""} { set target $latest }
     if {$restarts > 0 && $floor < $target - $tolerance} {
       puts [format "balance: pass %d, floor %.1f at %s below the target %.1f: %d pads taken out, the round starts again" \
@@ -217,6 +226,7 @@ proc ::balance_clock {tolerance cell step passes legalize {target ""} {restarts 
       for {set n $up} {$n ne ""} {set n [dict get $above $n]} { incr d }
       dict set depth $node $d
     }
+    ::balance_edit_begin
     set done [dict create]
     set inserted 0
     set removed 0
@@ -243,6 +253,7 @@ proc ::balance_clock {tolerance cell step passes legalize {target ""} {restarts 
     }
     global_connect
     if {$legalize} { detailed_placement }
+    ::balance_edit_end
     puts "balance: pass $pass inserted $inserted buffers in $stacks stacks, removed $removed"
     if {$inserted == 0 && $removed == 0} break
   }
