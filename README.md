@@ -77,8 +77,8 @@ open (see Known issues).
 | plan run routed and extracted (plan of cab64e1, flow of aabf8ac) | run, does not close | detailed route 3 violations (VDD on M5 at the owner's spot), 0 overflow; flat timing: 51 of 55 buses miss setup at the slow corner (worst -1,223.5 ps), 39 miss hold at the fast corner (worst -1,036.2 ps), against 0 to 14 ps predicted; the tree step's repair removed 1,972 buffers; final report stops on PSM-0069, no GDS or signoff DRC; nominal global route overflows by 53,504 at the root (runs/top/plan/routed/README.md) |
 | plan run at 32312dc (buffered tree, padding from the root down) | through global routing; timed flat on estimated parasitics | tree 1,957 to 2,010 ps below the mux with 10,502 pads; after the tree step 2,963 endpoints failing setup (worst host_req_ready, -666.5 ps), 502 hold buffers, hold +10.4 ps; global route 0 overflow, 4,158,500 um; detailed route stopped in its second pass (first pass 79 min, 6,195 violations); flat timing of the globally routed netlist on placement-estimated parasitics: 33 of 55 buses miss setup at the slow corner (worst -112.0 ps, cfg_rsp; first cause the clock derate on 29 of them; against the plan, the clock terms cost a median 27.5 ps and the data terms 16.4 ps more on the misses, flow/sta/terms.py), none misses hold at either corner, 22 meet both; walker 0 failures, equivalence PASS (runs/top/plan/tree) |
 | plan run at 4c7561d (planned cells held through the tree step's setup repair, sinks balanced again after legalization) | through global routing | tree 3,701 to 3,825 ps after the `clk_func` edge with 21,651 padding buffers; after the tree step setup -666.5 ps (host_req_ready) on 7,502 endpoints and hold -179.5 ps; global route 0 overflow, 4,499,445 um; check_clock: 363 of 377 segments over their planned clock cost at slow, 287 at fast; detailed routing stopped in its second pass after a first pass of 94 min that left 8,897 violations, so no routed figures (runs/top/plan/rebalanced) |
-| plan run's routing layers (6f22dd7 and after) | measured on the global routes; M4 to M7 routed, not timed | the global route of 32312dc puts about two thirds of the planned nets' guides on M2 and M3, which busplan does not model; on that route's own parasitics 38 of 55 buses miss setup at the slow corner (worst -224.9 ps) and the planned data paths take a median 42.8 ps more than the model; with signals on M4 to M7 the route ends with 211 overflow; the tree step with the balancing of 6f22dd7 ends at 2,632.8 to 2,670.7 ps after the `clk_func` edge (about 1,850 to 1,880 ps below the mux, 38 ps spread) (runs/top/plan/layers) |
-| zero setup and hold violations on planned links at both corners, no new DRC, no overflow, other paths no worse, 15% fewer cells than the owner's script | open, missed | the plan run of 32312dc, timed flat before detailed routing on estimated parasitics, misses setup on 33 of 55 buses at the slow corner and meets hold on all; it has no detailed route; the one link that both it and the owner's routed run close has 28 cells against the owner's 8 (runs/top/plan/tree); the routed run of aabf8ac misses setup on 51 and hold on 39 of 55 buses (runs/top/plan/routed) |
+| plan run's routing layers and the clock after global routing (6f22dd7 and after, hand runs on the tree step of 6f22dd7) | measured on global routes; no detailed route | with signals on M2 to M7 (32312dc) about two thirds of the planned nets' guides lie on M2 and M3, and on those routes' parasitics 38 of 55 buses miss setup at the slow corner (worst -224.9 ps), the planned data paths a median 42.8 ps over busplan's model; with signals on M4 to M7 only, 9 of 55 miss (worst -199.9 ps, cfg_req), the data paths a median 41.1 ps under the model, 211 overflow, but detailed routing stopped at its start (DRT-0255, pins in a crowd of stage cells with one routing cell of M1 to M3 to climb through); M2 and M3 adjusted to 0.8 and 0.6 still carry whole planned nets (30 of 55 miss, data a median 18.4 ps over); the routed clock spreads 74 ps between its 1st and 99th percentiles against 33 ps on the tree step's estimate, and a balancing pass after global routing (flow/top/post_grt.tcl) took the sinks from 2,345.1 to 2,455.8 ps down to 2,376.4 to 2,433.4 ps; with the planned nets taken up again onto M4 to M7 after a first route (flow/top/pre_grt.tcl) they lie 90% on M4 to M7 and their data paths take a median 48.1 ps less than the model, but the balancing after that route diverged (sinks 2,478.0 to 2,733.5 ps after three passes) and 19 of 55 buses miss setup at the slow corner (worst -211.3 ps), 13 miss hold at the fast corner (worst -129.8 ps) (runs/top/plan/layers) |
+| zero setup and hold violations on planned links at both corners, no new DRC, no overflow, other paths no worse, 15% fewer cells than the owner's script | open, missed | the plan run of 32312dc, timed flat before detailed routing on estimated parasitics, misses setup on 33 of 55 buses at the slow corner and meets hold on all; it has no detailed route; the one link that both it and the owner's routed run close has 28 cells against the owner's 8 (runs/top/plan/tree); the routed run of aabf8ac misses setup on 51 and hold on 39 of 55 buses (runs/top/plan/routed); the best global route so far, signals on M4 to M7 on the tree of 6f22dd7, misses setup on 9 of 55 at the slow corner and hold on 3 at the fast corner on its own parasitics, and was not routed in detail (runs/top/plan/layers) |
 | arrangement B and the netlist drop | open | not started |
 
 ## Known issues
@@ -129,23 +129,45 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
    (doc/floorplan.rst, Clock tree), but a full tree step with it has not run. Tolerances under
    20 ps and resizing the sinks' drivers did not bring the spread under 34 ps in the same tests.
    Wider clock wires (a non-default rule) and a tree that reaches near sinks through longer paths
-   instead of pads were not tried. The owner's and nominal runs in runs/ were built with the
+   instead of pads were not tried. The tree step's balancing holds only on its placement estimate
+   of the clock wires: on the global routes of the tree of 6f22dd7 (signals on M4 to M7) most
+   sinks arrived 20 to 60 ps earlier than estimated, by different amounts, and a pad driving a
+   detour beside the root 170 ps later, so the spread between the 1st and 99th percentiles grew
+   from 33 to 74 ps and six mesh links missed setup through their clock terms alone. The sinks
+   are now balanced once more on the routes' own parasitics in the routing session
+   (flow/top/post_grt.tcl, three passes, `TOP_GRT_BALANCE`); on a route with M2 and M3 adjusted
+   that took them from 2,345.1 to 2,455.8 ps down to 2,376.4 to 2,433.4 ps (57 ps, busplan's
+   allowance is 20), but on the route with the planned nets on M4 to M7 the same three passes
+   moved them from 2,307.7 to 2,460.1 ps up to 2,478.0 to 2,733.5 ps, the floor rising with each
+   pass; the cause was not found. Detailed routing changes the clock again, and it was not
+   measured. The owner's and nominal runs in runs/ were built with the
    earlier chains.
-4. OpenROAD's global router takes no input guides and no layer range per net, so busplan's
-   `route.guide` and its corridor layers (M4 to M7) do not steer it. On the plan run of 32312dc
-   it put about two thirds of the planned nets' guides on M2 and M3, and on that route's own
-   parasitics the planned data paths take a median 42.8 ps more than busplan's model
-   (runs/top/plan/layers). The plan run now routes all its signals on M4 to M7
-   (`TOP_PLAN_LAYERS` in flow/top.mk); on the tree of 6f22dd7 that route ends with 211 overflow,
-   and its timing, its detailed route and the owner's and nominal runs on the same layers have
-   not run. The stock step's incremental route after power recovery stopped the first attempt on
-   the overflow (GRT-0116), and flow/top/pre_grt.tcl now skips it; the next two attempts then
-   stopped after the step's antenna repair, which on that congested route left no routes for the
-   parasitics (EST-0005), so no route on M4 to M7 has parasitics yet. Antenna repair at this
-   step was not turned off or moved.
-   busplan's `route.guide` still does not steer the router.
-   The corridors are held by the FIXED planned cells along them, and each planned net's routed
-   length is compared with its corridor after routing.
+4. OpenROAD's global router takes no input guides and gives a layer range of its own only to
+   clock nets that reach no register's clock pin, so busplan's `route.guide` and its corridor
+   layers (M4 to M7) do not steer it. On the plan run of 32312dc, with signals on M2 to M7, it put
+   about two thirds of the planned nets' guides on M2 and M3, and on that route's own parasitics
+   the planned data paths take a median 42.8 ps more than busplan's model (runs/top/plan/layers).
+   Hand runs on the tree step of 6f22dd7 (runs/top/plan/layers):
+   - Signals on M4 to M7 only: the data paths take a median 41.1 ps less than the model and 9 of
+     55 buses miss setup at the slow corner, with 211 overflow; the stock antenna repair then left
+     no routes for the parasitics (EST-0005) until the plan run skipped it (`SKIP_ANTENNA_REPAIR`,
+     the platform has no antenna diode). Detailed routing of that route stopped at its start with
+     DRT-0255 on ten nets in a crowd of stage cells beside u_bank_0's clock pin.
+   - M2 and M3 open with their capacity adjusted to 0.8 and 0.6: whole planned repeater nets still
+     ran on M2, and 30 of 55 buses miss (data a median 18.4 ps over the model).
+   - The planned nets marked as clock nets with the clock range at M4 to M7: they stayed up, but
+     the tree's own nets took the same range and its sinks arrived up to 580 ps later.
+   - The flow now routes first with the clock on M6 and M7 and every signal on M2 to M7, then
+     takes the planned nets up again on M4 to M7 as clock nets in two incremental routes
+     (`TOP_PLANNED_LAYERS`, flow/top/pre_grt.tcl); an incremental route takes up only nets whose
+     pins moved, so one pin of each is disconnected in the first and connected in the second.
+     With it the planned nets lie 90% on M4 to M7 and their data paths take a median 48.1 ps less
+     than the model; 19 of 55 buses then miss setup at the slow corner, through the clock, since
+     the balancing after that route diverged (known issue 3).
+   None of these routes was routed in detail, and the owner's and nominal runs were not run on
+   the new layers. busplan's `route.guide` still does not steer the router. The corridors are
+   held by the FIXED planned cells along them, and each planned net's routed length is compared
+   with its corridor after routing.
 5. A dont_touch planned cell makes its input net unbufferable (ODB-1211), and the stock place step
    then stops (RSZ-3006). The flows therefore keep planned cells and their nets dont_touch through
    placement, where the architecture keeps the nets free. They are freed for the tree step's

@@ -11,7 +11,7 @@
 | plan/routed/ | the plan run of aabf8ac routed in detail, extracted and timed flat |
 | plan/rebalanced/ | the plan run of 4c7561d (shared clock chains) through global routing |
 | plan/tree/ | the plan run of 32312dc (buffered tree) through global routing, timed flat on placement estimates, with the clock and data terms of each bus's worst path |
-| plan/layers/ | the same run's routing layers, the tree step with the balancing of 6f22dd7, and its global routes on M4 to M7 |
+| plan/layers/ | the same run's routing layers, the tree step with the balancing of 6f22dd7, its global routes with five layer settings, and the balancing after global routing |
 
 Each record names the commit and the command of its figures. Neither the owner's nor any plan run
 closes timing. The owner's run and the plan run with the tree step of aabf8ac are the only ones

@@ -87,15 +87,96 @@ core_reset through both.
 
 The tree step balances on placement estimates of the clock wires (`set_wire_rc -clock -layer
 M6`). The sinks' slow arrivals on the same database (flow/top/load_slow.tcl with the partitions'
-views), on that estimate and on the routes' parasitics:
+views), on that estimate and on the routes' parasitics (flow/top/sink_arrivals.tcl):
 
 | parasitics | flops | earliest | 1st percentile | median | 99th percentile | latest |
 |---|---|---|---|---|---|---|
 | placement estimate | 10,260 | 2,394.7 | 2,395.7 | 2,408.7 | 2,428.5 | 2,432.6 |
-| global routes, M4 to M7 | 10,260 | 2,344.4 | 2,349.6 | 2,380.1 | 2,423.5 | 2,589.7 |
+| global routes, M4 to M7 | 10,260 | 2,344.4 | 2,349.7 | 2,380.2 | 2,423.5 | 2,589.7 |
 
 On the routes most sinks arrive 20 to 60 ps earlier than estimated, by different amounts, so the
 spread between the 1st and 99th percentiles grows from 33 to 74 ps. A few sinks beside the root
 arrive later: bp_cfg_req_n2c0_b34 by 169.6 ps, on a BUFx2 pad that drives 37.9 fF through a route
 up to M6 in the congested spot beside the root. This is the clock term of the misses above. The
 tree is not balanced again after global routing.
+
+### Detailed route of the M4 to M7 route
+
+The stock detailed route of that route (`do-5_2_route`, 14 threads, end iteration 8) stopped 15
+min in, at the start of its first pass, with DRT-0255 (no path from a pin's access points) on ten
+nets in routing boxes at x 20 to 45 um, y 262 to 327 um: stage and repeater cells of cfg_req and
+cfg_rsp and u_bank_0's clock pin net. There the guides gave each pin one routing cell of M1 to M3
+to climb through (peak 23.4 GB). The run has no detailed route.
+
+## M2 to M7 with most of M2 and M3 taken out of the router's count
+
+The same tree step routed again with signals on M2 to M7 and M2 and M3 adjusted to 0.8 and 0.6
+(`TOP_LOW_LAYER_ADJUSTMENT`, flow/top/pre_grt.tcl, with M3 at twice its pitch, so both keep about
+a fifth of their tracks in the router's count), and with the sinks balanced again on the
+routes' parasitics in the routing session (flow/top/post_grt.tcl, three passes): 0 overflow,
+4,138,344 um, 15.6 min of routing, 34.2 GB peak (the balancing's legalizations included).
+
+- Guides (flow/top/guide_layers.awk): M2 11.0% and M3 12.4% of the planned nets' length, M4
+  33.1%, M5 28.2%, M6 7.1%, M7 5.8%. Whole repeater nets still ran on M2: bp_flit_2_0_e_r1_b16_o
+  to r3 with 130, 132 and 111 um of M2 each, where the M4 to M7 route had them on M4.
+- Balancing after global routing: the sinks spread from 2,345.1 to 2,455.8 ps on the routes'
+  parasitics before it and from 2,376.4 to 2,433.4 ps after three passes (408, 792 and 893 pads
+  inserted, 51, 24 and 3 taken out; 553 s with the incremental routes).
+- Flat timing on the balanced routes' parasitics: 30 of 55 buses miss setup at the slow corner
+  (worst -170.5 ps, flit_2_1_w), none misses hold there; at the fast corner no setup miss and 4
+  hold misses (worst -56.6 ps). terms.py over 54 planned worst segments: clock a median 4.7 ps
+  under the plan (max +57.0), data a median 18.4 ps over the model (max +135.7, flit_2_0_e).
+
+The balancing took the clock term back under the plan; the data paths on M2 lost what the M4 to
+M7 route had gained. Its detailed route was stopped in its first pass in favour of the next
+route.
+
+## Planned nets on M4 to M7, every other net on M2 to M7
+
+OpenROAD's global router gives a layer range of its own only to clock nets that reach no
+register's clock pin. A route that marked the 72,726 planned nets (every signal net with a pin on
+a `bp_` cell) as clock nets and set the clock range to M4 to M7 (signals M2 to M7 at the
+platform's adjustment) routed in 5.7 min with 0 overflow, 4,093,655 um, and kept the planned
+nets up: M4 33.9%, M5 32.4%, M6 14.1%, M7 10.3%, M2 and M3 3.6% and 3.4% (pins' stacks). But the
+tree's own nets above its leaves took the same range and ran on M4 and M5 among them (the
+clock_ nets' guides: M4 22.3%, M5 24.1%, M6 5.0%, M7 6.5%), and on the routes' parasitics the
+sinks arrived at 2,510.7 to 3,010.6 ps, against 2,345.1 to 2,455.8 ps with the tree on M6 and
+M7. The balancing after the route followed the floor up to 3,070.6 ps, so the run was stopped in
+its third pass. flow/top/pre_grt.tcl now routes first with the clock on M6 and M7 and every
+signal on M2 to M7, then marks the planned nets, sets the clock range to M4 to M7 and takes
+them up again in an incremental route.
+
+## The planned nets taken up again after a first route
+
+The next two attempts routed first with the clock on M6 and M7 and every signal on M2 to M7 (0
+overflow, 4,094,985 um, 5 min), then marked the planned nets as clock nets, set the clock range to
+M4 to M7 and ran an incremental route over them. It took no time and changed nothing: the planned
+nets kept 58% of their guide length on M2 and M3, whether one pin of each had been disconnected
+and connected again or, in the second attempt, their guides had been cleared as well. OpenROAD's
+incremental route takes up again only the nets whose pins moved. flow/top/pre_grt.tcl therefore
+disconnects one pin of each planned net in one incremental route and connects it again in a
+second.
+
+With that (the route stage of flow/top.mk's plan run as it now stands, `TOP_PLANNED_LAYERS=M4-M7`,
+run by hand on the same tree step; 27 min, 33.4 GB with pin access and the balancing): the
+first route 0 overflow and 4,094,985 um in 5.7 min, the two incremental routes about 3 min more
+(they report no overflow figure, and printed no congestion warning). The planned nets now lie on
+M4 33.8%, M5 32.4%, M6 14.0%, M7 10.2%, M2 and M3 3.8% and 3.4% (their pins' stacks), and the
+tree's own clock_ nets stay on M6 and M7 (guides.txt).
+
+The balancing after the route then went the wrong way (grt_balance_excerpt.txt): from 2,307.7 to
+2,460.1 ps on the routes to 2,478.0 to 2,733.5 ps after three passes, with the floor, a sink that
+no pad reaches, rising from 2,377.3 to 2,545.3 ps. Each pass's pads, their legalization and the
+incremental routes that follow made sinks without pads later; on the M2=0.8,M3=0.6 route the
+same passes converged. The cause was not found in this session, and the balancing is not mended.
+
+Flat timing on the routes' parasitics after that balancing (flat_planned_slow_func.txt,
+flat_planned_fast_func.txt, terms_planned_slow_func.txt): 19 of 55 buses miss setup at the slow
+corner (worst -211.3 ps, cfg_rsp) and 6 miss hold there (worst -65.8 ps); at the fast corner no
+setup miss and 13 hold misses (worst -129.8 ps). Over the 47 planned worst segments that terms.py
+matched, the data paths take a median 48.1 ps less than busplan's model (max +108.6 ps) and the
+clock a median 21.4 ps more (max +203.7 ps): the planned nets are on busplan's layers, and the
+misses now come from the clock.
+
+Its detailed route (`do-5_2_route`, end iteration 8) was started at the end of the session and
+had begun its first pass without DRT-0255 when the records were written; it did not finish.
