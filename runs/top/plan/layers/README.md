@@ -178,5 +178,6 @@ matched, the data paths take a median 48.1 ps less than busplan's model (max +10
 clock a median 21.4 ps more (max +203.7 ps): the planned nets are on busplan's layers, and the
 misses now come from the clock.
 
-Its detailed route (`do-5_2_route`, end iteration 8) was started at the end of the session and
-had begun its first pass without DRT-0255 when the records were written; it did not finish.
+Its detailed route (`do-5_2_route`, 14 threads, end iteration 8) was started at the end of the
+session. 17 min into its first pass it had reached 30% with 2,167 violations, 28.7 GB and no
+DRT-0255, where the M4 to M7 route had stopped at the start of that pass; it did not finish.
