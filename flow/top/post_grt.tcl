@@ -16,35 +16,32 @@ if {[info exists ::planned_route_nets]} {
   puts "post_grt: [llength $::planned_route_nets] planned nets are signal nets again"
 }
 
-# The tree step balances the sinks on placement estimates of the clock wires. On the global
-# routes of the plan run (tree of 6f22dd7, signals on M4 to M7) most sinks arrived 20 to 60 ps
-# earlier than estimated, by different amounts, and a pad driving a detour beside the root 170 ps
-# later, so the spread between the 1st and 99th percentiles of the sinks grew from 33 to 74 ps.
-# The sinks are therefore balanced once more on the routes' own parasitics, in up to
-# TOP_GRT_BALANCE passes (3 unless set; 0 turns it off), to the floor of the routed tree: the
-# latest arrival that a sink would have with every pad above it taken out. Each pass legalizes its
-# pads and routes the nets that it changed incrementally. The parasitics before the balancing go
-# to GRT_SPEF's name with _unbalanced before the corner. On the route with the planned nets on
-# M4 to M7 the passes moved the floor up instead (2,377 to 2,545 ps), which is not mended
-# (README, known issues).
+# The tree step balances the sinks on placement estimates of the clock wires. On the global routes
+# of the plan run (tree of 6f22dd7, signals on M4 to M7) most sinks arrived 20 to 60 ps earlier
+# than estimated, by different amounts, and a pad driving a detour beside the root 170 ps later,
+# so the spread between the 1st and 99th percentiles of the sinks grew from 33 to 74 ps. The sinks
+# are therefore balanced once more on the routes' own parasitics, in up to TOP_GRT_BALANCE passes
+# (3 unless set; 0 turns it off), to the floor of the routed tree: the latest arrival that a sink
+# would have with every pad above it taken out. Each pass legalizes its pads and routes the nets
+# that it changed incrementally. The stock step has estimated the routes' parasitics just before
+# this hook, which the first spread report reads. On the route with the planned nets on M4 to M7
+# the passes moved the floor up instead (2,377 to 2,545 ps), which is not mended (README, known
+# issues).
 set passes [expr {[info exists ::env(TOP_GRT_BALANCE)] && $::env(TOP_GRT_BALANCE) ne "" ? $::env(TOP_GRT_BALANCE) : 3}]
 if {![string is integer -strict $passes] || $passes < 0} {
   error "post_grt: TOP_GRT_BALANCE must be a number of passes, not '$passes'"
 }
 if {$passes > 0} {
   set route [expr {[info commands ::stock_global_route] ne "" ? "::stock_global_route" : "global_route"}]
-  set spef [file rootname $::env(GRT_SPEF)]_unbalanced[file extension $::env(GRT_SPEF)]
-  estimate_parasitics -global_routing -spef_file $spef
   source [file join [file dirname [info script]] balance.tcl]
   set ::balance_parasitics global_routing
   proc ::balance_edit_begin {} [list $route -start_incremental]
   proc ::balance_edit_end {} [list $route -end_incremental -allow_congestion]
   report_sink_spread
   balance_clock 20 BUFx2_ASAP7_75t_R 40 $passes 1 floor 0
-  estimate_parasitics -global_routing
-  report_sink_spread
   check_placement -verbose
 }
 
 estimate_parasitics -global_routing -spef_file $::env(GRT_SPEF)
+if {$passes > 0} { report_sink_spread }
 write_verilog $::env(GRT_NETLIST)

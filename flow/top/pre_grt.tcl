@@ -12,7 +12,8 @@
 # signals with most of their capacity taken out of the global router's count, so that long
 # routes climb to M4 to M7 and pins keep their escape below.
 set ::signal_layers [expr {[info exists ::env(TOP_SIGNAL_LAYERS)] && $::env(TOP_SIGNAL_LAYERS) ne "" ? $::env(TOP_SIGNAL_LAYERS) : "M2-M7"}]
-set_routing_layers -signal $::signal_layers -clock M6-M7
+set ::clock_layers M6-M7
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
 set ::low_layer_adjustment {}
 if {[info exists ::env(TOP_LOW_LAYER_ADJUSTMENT)]} {
   foreach word [split $::env(TOP_LOW_LAYER_ADJUSTMENT) ", "] {
@@ -79,7 +80,7 @@ proc ::route_planned_nets {} {
     $iterm connect $net
   }
   ::stock_global_route -end_incremental -allow_congestion
-  set_routing_layers -signal $::signal_layers -clock M6-M7
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
   puts "pre_grt: [llength $::planned_route_nets] planned nets routed again on $::planned_layers"
 }
 
