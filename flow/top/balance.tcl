@@ -114,14 +114,16 @@ if {[info commands ::balance_edit_end] eq ""} { proc ::balance_edit_end {} {} }
 # stand. Padded up to the latest sink of each round instead, the sinks crept up by 12 ps a round
 # on single pads that overshot, and legalization of stacks of up to 60 pads in crowded channels
 # moved the latest sink up by 180 ps. A round starts again from no pads at most restarts times,
-# each time with its floor as the target (see the floor below).
-proc ::balance_clock {tolerance cell step passes legalize {target ""} {restarts 2}} {
+# each time with its floor as the target (see the floor below). With stop_on_widening set, a pass
+# whose edits left the sinks' spread wider than before them ends the passes.
+proc ::balance_clock {tolerance cell step passes legalize {target ""} {restarts 2} {stop_on_widening 0}} {
   global balance_count
   if {![info exists balance_count]} { set balance_count 0 }
   set block [ord::get_db_block]
   set width [[[ord::get_db] findMaster $cell] getWidth]
   set_propagated_clock [all_clocks]
 
+  set last_spread ""
   for {set pass 1} {$pass <= $passes} {incr pass} {
     estimate_parasitics -$::balance_parasitics
     set seen [dict create]
@@ -163,6 +165,7 @@ proc ::balance_clock {tolerance cell step passes legalize {target ""} {restarts 
       puts [format "balance: pass %d, floor %.1f at %s below the target %.1f: %d pads taken out, the round starts again" \
         $pass $floor $floor_sink $target [unpad_all $block]]
       set target $floor
+      set last_spread ""
       incr restarts -1
       set pass 0
       continue
@@ -175,6 +178,13 @@ proc ::balance_clock {tolerance cell step passes legalize {target ""} {restarts 
     puts [format "balance: pass %d, %d sinks, %.1f to %.1f ps against %.1f, earliest %s, latest %s, floor %.1f at %s" $pass \
       [llength $sinks] $earliest $latest $target [lindex $order 0] [lindex $order end-1] $floor $floor_sink]
     if {$earliest >= $target - $tolerance && $latest <= $target + $tolerance} break
+    set spread [expr {$latest - $earliest}]
+    if {$stop_on_widening && $last_spread ne "" && $spread > $last_spread} {
+      puts [format "balance: pass %d widened the spread from %.1f to %.1f ps, no further pass" \
+        [expr {$pass - 1}] $last_spread $spread]
+      break
+    }
+    set last_spread $spread
 
     # Every input pin on the tree, the sinks' own included, is a node that can be padded, and
     # needs as much as its earliest sink below. Each node is padded for what its need exceeds

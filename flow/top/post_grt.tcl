@@ -9,13 +9,6 @@ if {![info exists ::env(GRT_SPEF)] || ![info exists ::env(GRT_NETLIST)]} {
   error "post_grt: GRT_SPEF and GRT_NETLIST must name the files to write"
 }
 
-# planned nets that flow/top/pre_grt.tcl marked as clock nets for their layer range are signals
-# again before anything else reads them
-if {[info exists ::planned_route_nets]} {
-  foreach net $::planned_route_nets { $net setSigType SIGNAL }
-  puts "post_grt: [llength $::planned_route_nets] planned nets are signal nets again"
-}
-
 # The tree step balances the sinks on placement estimates of the clock wires. On the global routes
 # of the plan run (tree of 6f22dd7, signals on M4 to M7) most sinks arrived 20 to 60 ps earlier
 # than estimated, by different amounts, and a pad driving a detour beside the root 170 ps later,
@@ -24,9 +17,18 @@ if {[info exists ::planned_route_nets]} {
 # (3 unless set; 0 turns it off), to the floor of the routed tree: the latest arrival that a sink
 # would have with every pad above it taken out. Each pass legalizes its pads and routes the nets
 # that it changed incrementally. The stock step has estimated the routes' parasitics just before
-# this hook, which the first spread report reads. On the route with the planned nets on M4 to M7
-# the passes moved the floor up instead (2,377 to 2,545 ps), which is not mended (README, known
-# issues).
+# this hook, which the first spread report reads.
+# The passes run on the first route, before the planned nets go up to their own layers
+# (TOP_PLANNED_LAYERS, flow/top/pre_grt.tcl). Run after that reroute, on the route whose planned
+# guides lay 90% on M4 to M7 beside the clock on M6 and M7, every pass moved the floor up
+# (2,377 to 2,454 to 2,545 ps, the same unpadded sink each time) and the sinks ended at 2,478 to
+# 2,733 ps from 2,308 to 2,460, while on a route with the planned nets low (M2 and M3 adjusted to
+# 0.8 and 0.6) three passes took the spread from 111 to 57 ps. An unpadded sink that grows later
+# by 77 ps in a pass suggests the nets above it, rerouted incrementally because a sibling was
+# padded, among the planned nets on M6 and M7 (not confirmed net by net). The planned nets' reroute
+# touches no clock net, so the clock should keep its balanced routes; the spread reports before
+# and after that reroute show whether it does. A pass that widens the spread ends the passes, so
+# that a route where they diverge keeps the damage of one pass.
 set passes [expr {[info exists ::env(TOP_GRT_BALANCE)] && $::env(TOP_GRT_BALANCE) ne "" ? $::env(TOP_GRT_BALANCE) : 3}]
 if {![string is integer -strict $passes] || $passes < 0} {
   error "post_grt: TOP_GRT_BALANCE must be a number of passes, not '$passes'"
@@ -38,9 +40,12 @@ if {$passes > 0} {
   proc ::balance_edit_begin {} [list $route -start_incremental]
   proc ::balance_edit_end {} [list $route -end_incremental -allow_congestion]
   report_sink_spread
-  balance_clock 20 BUFx2_ASAP7_75t_R 40 $passes 1 floor 0
+  balance_clock 20 BUFx2_ASAP7_75t_R 40 $passes 1 floor 0 1
   check_placement -verbose
+  estimate_parasitics -global_routing
+  report_sink_spread
 }
+if {[info exists ::planned_route_nets] && [llength $::planned_route_nets]} { ::route_planned_nets }
 
 estimate_parasitics -global_routing -spef_file $::env(GRT_SPEF)
 if {$passes > 0} { report_sink_spread }

@@ -32,12 +32,12 @@ foreach {layer adjustment} $::low_layer_adjustment {
 # took up to 135.7 ps more than the model. OpenROAD gives a layer range of its own to one kind of
 # net only, a clock net that reaches no register's clock pin. With TOP_PLANNED_LAYERS the planned
 # nets, every signal net with a pin on a cell that busplan's replay added (names bp_...,
-# doc/busplan.rst), are therefore routed again on that range once the first route is done: they
-# are marked as clock nets, the clock range is set to TOP_PLANNED_LAYERS, and an incremental
+# doc/busplan.rst), are therefore routed again on that range once the first route is done and the
+# clock balanced on it (flow/top/post_grt.tcl): they are marked as clock nets, the clock range is set to TOP_PLANNED_LAYERS, and an incremental
 # route takes them up again, while every other net keeps its first route, M2 and M3 included for
 # the pins' escape. Marked for the first route instead, they shared the clock range with the
 # tree's own nets, which then ran on M4 and M5 among them, and the sinks arrived up to 580 ps
-# later than on M6 and M7. flow/top/post_grt.tcl marks them as signal nets again.
+# later than on M6 and M7. They are signal nets again after their route.
 set ::planned_route_nets {}
 set ::planned_layers [expr {[info exists ::env(TOP_PLANNED_LAYERS)] ? $::env(TOP_PLANNED_LAYERS) : ""}]
 if {$::planned_layers ne ""} {
@@ -59,7 +59,8 @@ if {$::planned_layers ne ""} {
   puts "pre_grt: [llength $::planned_route_nets] planned nets to route again on $::planned_layers"
 }
 
-# The planned nets routed again on their own layers. An incremental route takes up again only the
+# The planned nets routed again on their own layers, by flow/top/post_grt.tcl once the clock is
+# balanced on the first route. An incremental route takes up again only the
 # nets whose pins moved: a pin disconnected and connected again, with the net's guides cleared,
 # left every planned net on its first route (58% of their guide length on M2 and M3). One pin of
 # each planned net is therefore disconnected in one incremental route and connected again in a
@@ -81,7 +82,8 @@ proc ::route_planned_nets {} {
   }
   ::stock_global_route -end_incremental -allow_congestion
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
-  puts "pre_grt: [llength $::planned_route_nets] planned nets routed again on $::planned_layers"
+  foreach net $::planned_route_nets { $net setSigType SIGNAL }
+  puts "pre_grt: [llength $::planned_route_nets] planned nets routed again on $::planned_layers, signal nets again"
 }
 
 source [file join [file dirname [info script]] legalize.tcl]
@@ -130,6 +132,5 @@ if {[info commands ::stock_global_route] eq ""} {
     set failed [catch {::stock_global_route {*}$args} message]
     set_m3_m4_pitch 1
     if {$failed} { error $message }
-    if {[llength $::planned_route_nets]} { ::route_planned_nets }
   }
 }
