@@ -50,3 +50,6 @@ if {[info exists ::planned_route_nets] && [llength $::planned_route_nets]} { ::r
 estimate_parasitics -global_routing -spef_file $::env(GRT_SPEF)
 if {$passes > 0} { report_sink_spread }
 write_verilog $::env(GRT_NETLIST)
+# The stock step wrote route.guide before this hook; it is written again with the pads and the
+# planned nets' second route (detailed routing reads the guides in the database, not this file).
+if {[info exists ::env(RESULTS_DIR)]} { write_guides $::env(RESULTS_DIR)/route.guide }
