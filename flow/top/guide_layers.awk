@@ -1,13 +1,19 @@
 # Guide length per layer of the planned nets in a global router's guide file (route.guide).
 #
-# usage: awk -f flow/top/guide_layers.awk [-v prefix=bp_] route.guide
+# usage: awk -f flow/top/guide_layers.awk [-v prefix=bp_] [-v low=M2,M3] route.guide
 #
 # A guide file lists each net's name, then "(", one box a line "x1 y1 x2 y2 LAYER" in database
 # units (1 nm on this platform), then ")". Each box counts with its longer side, so a box of one
 # routing cell on a via stack counts one cell on each of its layers. Only nets whose names start
 # with the prefix count (bp_: the cells and nets that busplan's replay adds). A line of any other
 # form, or a file with no such net, stops the script with exit 1.
-BEGIN { if (prefix == "") prefix = "bp_"; dbu = 1000.0; state = "name"; bad = 0 }
+# With low, the planned nets that keep more than half of their guide length, and over 20 um, on
+# those layers are listed after the table, each with its length there and in all, in um.
+BEGIN {
+  if (prefix == "") prefix = "bp_"; dbu = 1000.0; state = "name"; bad = 0
+  n_low = split(low, low_list, ",")
+  for (i = 1; i <= n_low; i++) low_layer[low_list[i]] = 1
+}
 state == "name" && NF == 1 && $1 != "(" && $1 != ")" { net = $1; nets_all++; state = "open"; next }
 state == "open" && $0 == "(" { state = "box"; if (index(net, prefix) == 1) planned++; next }
 state == "box" && $0 == ")" { state = "name"; next }
@@ -15,6 +21,8 @@ state == "box" && NF == 5 && $1 ~ /^-?[0-9]+$/ && $2 ~ /^-?[0-9]+$/ && $3 ~ /^-?
   if (index(net, prefix) == 1) {
     w = $3 - $1; h = $4 - $2
     length_um[$5] += (w > h ? w : h) / dbu
+    net_total[net] += (w > h ? w : h) / dbu
+    if ($5 in low_layer) net_low[net] += (w > h ? w : h) / dbu
   }
   next
 }
@@ -32,4 +40,10 @@ END {
   }
   for (layer in length_um) printf "%s %.3f (%.1f%%)\n", layer, length_um[layer] / 1e6, 100 * length_um[layer] / total
   printf "total %.3f\n", total / 1e6
+  if (n_low == 0) exit 0
+  for (name in net_low) if (net_low[name] > 20 && net_low[name] > net_total[name] / 2) listed++
+  printf "# %d planned nets with more than half of their guide length, and over 20 um, on %s\n", listed, low
+  for (name in net_low) if (net_low[name] > 20 && net_low[name] > net_total[name] / 2)
+    printf "%s %.1f %.1f\n", name, net_low[name], net_total[name] | "sort"
+  close("sort")
 }

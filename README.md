@@ -171,6 +171,9 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
      that reroute (f8a569c, `make top-plan`), 15 of 55 miss setup at the slow corner (worst
      -131.3 ps, cfg_rsp) and 8 miss hold at the fast corner (worst -80.0 ps), on the global
      routes' parasitics; 8 of the misses come first through the clock and 6 through the data path.
+     1,392 planned nets still keep most of their guides on M2 and M3, gathered in a few hot
+     spots, 453 of them on cfg_req and 151 on cfg_rsp, and cfg_rsp's worst path runs 140 um on
+     M2 into its tree node's OR3x1.
    None of these routes was routed in detail, and the owner's and nominal runs were not run on
    the new layers. busplan's `route.guide` still does not steer the router. The corridors are
    held by the FIXED planned cells along them, and each planned net's routed length is compared

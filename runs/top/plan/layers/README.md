@@ -223,4 +223,18 @@ clock costs a median 48.7 ps more than planned. The data misses are the root bus
 flit_3_0_w (+13.8 to +78.0 ps), which were not traced net by net. The
 host paths (`hclk`, -318.9 ps at the slow corner) are outside the plan.
 
+The planned nets left below M4 do not spread evenly. 1,392 planned nets keep more than half of
+their guide length, and over 20 um, on M2 and M3 (`awk -f flow/top/guide_layers.awk -v low=M2,M3
+route.guide`), 453 of them on cfg_req, 151 on cfg_rsp and 59 to 96 on each of flit_2_0_w,
+flit_1_0_w and flit_3_0_w, four of the data misses above (low_nets_first.txt, grouped with
+`sed -E 's/^bp_((flit|credit)_([0-9]_[0-9]_[nsew]|bank_[0-9])|cfg_req|cfg_rsp|core_reset).*/\1/' | sort | uniq -c`).
+cfg_rsp's worst path, for one, ends in bp_cfg_rsp_n0c0_r12_b17, a BUFx24 at (1,453.9, 870.8) um,
+whose net runs 140 um west to the OR3x1 of tree node n0 at (1,313.6, 898.0) um on M2 (134 um of
+guide on M2, 28 on M3, 8 on M4); the OR3x1 arc with that wire takes 230.9 ps. Their M2 and M3
+guide length gathers at a few 100 um squares, the heaviest at x 800 to 900 um, y 1,600 to
+1,700 um beside the root and at x 1,300 to 1,400 um, y 600 to 700 um. These nets have the same
+pin counts (2, 12 of them 5 or more) and the same kind of disconnected pin (a load) as the nets
+that went up. Whether the second route left them outside their M4 to M7 range where those layers
+were full, or did not route them again at all, was not found.
+
 The run's detailed route started at 22:30 in the same make command.
