@@ -45,7 +45,12 @@ if {$passes > 0} {
   estimate_parasitics -global_routing
   report_sink_spread
 }
-if {[info exists ::planned_route_nets] && [llength $::planned_route_nets]} { ::route_planned_nets }
+# the first route's guides are kept beside route.guide, so that the planned nets' layers can be
+# compared before and after their second route (flow/top/guide_layers.awk)
+if {[info exists ::planned_route_nets] && [llength $::planned_route_nets]} {
+  if {[info exists ::env(RESULTS_DIR)]} { write_guides $::env(RESULTS_DIR)/route_first.guide }
+  ::route_planned_nets
+}
 
 estimate_parasitics -global_routing -spef_file $::env(GRT_SPEF)
 if {$passes > 0} { report_sink_spread }
