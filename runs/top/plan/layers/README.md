@@ -182,12 +182,12 @@ Its detailed route (`do-5_2_route`, 14 threads, end iteration 8) was started at 
 session. 17 min into its first pass it had reached 30% with 2,167 violations, 28.7 GB and no
 DRT-0255, where the M4 to M7 route had stopped at the start of that pass; it did not finish.
 
-## Balancing on the first route (f8a569c)
+## Balancing on the first route
 
 The balancing passes now run on the first route, before the planned nets go up to M4 to M7
-(flow/top/post_grt.tcl), and a pass that widens the spread ends them. This is the first plan run
-since 57c6e20 made by `make top-plan TOP_THREADS=14` itself, from an empty build folder at
-f8a569c: masters rebuilt with their recorded figures, busplan in 1,368 s with the same plan
+(flow/top/post_grt.tcl, f8a569c), and a pass that widens the spread ends them. This is the first
+plan run since 57c6e20 made by `make top-plan TOP_THREADS=14` itself, from an empty build folder
+at 9382abb (f8a569c with route.guide written again at the end): masters rebuilt with their recorded figures, busplan in 1,368 s with the same plan
 (10,260 flops, 59,681 repeaters), place 427 s, tree step 1,399 s (sinks 2,632.8 to 2,670.7 ps,
 as in cts_excerpt.txt), route stage's global part 24 min 43 s and 33.4 GB.
 
@@ -200,8 +200,10 @@ Sink arrivals, ps after the `clk_func` edge at the slow corner, in the routing s
 (grt_balance_first_route_excerpt.txt). The two runs start from the same clock routes, and the
 passes on the first route no longer move the floor sink much (2,377.3, 2,412.3, 2,419.8 ps). The
 planned nets' second route left the sinks exactly where the balancing did, so it touched no clock
-route. The third pass still widened the spread from 88.9 to 121.0 ps, which the stop on widening
-cannot undo, since it acts at the start of the next pass. On the written parasitics
+route. The third pass still widened the spread from 88.9 to 121.0 ps, which the stop on widening of
+this run could not take back, since it acted at the start of the next pass. Since 3ab1b8c such a
+pass is undone (its pads taken out, the pads it took out put back), the last one included; that
+version was tested on the tree step's database with placement parasitics only, not in a route. On the written parasitics
 (flow/top/sink_arrivals.tcl, 10,260 clk_core flops) the sinks run from 2,352.6 to 2,478.6 ps,
 1st to 99th percentile 2,358.0 to 2,469.8 ps (111.8 ps, busplan's allowance is 20 ps).
 
@@ -213,7 +215,7 @@ flat_first_slow_func.txt, flat_first_fast_func.txt, terms_first_slow_func.txt):
 | route | slow setup misses (worst) | fast hold misses (worst) | data against model, median | clock against model, median |
 |---|---|---|---|---|
 | planned nets on M4 to M7, balancing after them | 19 of 55 (-211.3 ps) | 13 (-129.8 ps) | -48.1 ps | +21.4 ps |
-| balancing on the first route (f8a569c) | 15 of 55 (-131.3 ps, cfg_rsp) | 8 (-80.0 ps, flit_1_1_n) | -45.2 ps | -4.8 ps |
+| balancing on the first route (9382abb) | 15 of 55 (-131.3 ps, cfg_rsp) | 8 (-80.0 ps, flit_1_1_n) | -45.2 ps | -4.8 ps |
 
 No setup miss at the fast corner, no hold miss at the slow corner, and no setup miss in the test
 mode at the slow corner. The walker found 0 failures. Of the 14 misses among the 52 segments that
