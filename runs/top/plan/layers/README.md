@@ -239,4 +239,7 @@ pin counts (2, 12 of them 5 or more) and the same kind of disconnected pin (a lo
 that went up. Whether the second route left them outside their M4 to M7 range where those layers
 were full, or did not route them again at all, was not found.
 
-The run's detailed route started at 22:30 in the same make command.
+The run's detailed route started at 22:30 in the same make command, on 14 threads. Its first
+pass took about 80 minutes and left 7,306 violations (6,195 on the route of 32312dc, 8,897 on
+that of 4c7561d), at up to 34 GB; the second pass had reached 70% with 2,598 violations after
+49 minutes. No DRT-0255 was reported.
