@@ -77,8 +77,8 @@ open (see Known issues).
 | plan run routed and extracted (plan of cab64e1, flow of aabf8ac) | run, does not close | detailed route 3 violations (VDD on M5 at the owner's spot), 0 overflow; flat timing: 51 of 55 buses miss setup at the slow corner (worst -1,223.5 ps), 39 miss hold at the fast corner (worst -1,036.2 ps), against 0 to 14 ps predicted; the tree step's repair removed 1,972 buffers; final report stops on PSM-0069, no GDS or signoff DRC; nominal global route overflows by 53,504 at the root (runs/top/plan/routed/README.md) |
 | plan run at 32312dc (buffered tree, padding from the root down) | through global routing; timed flat on estimated parasitics | tree 1,957 to 2,010 ps below the mux with 10,502 pads; after the tree step 2,963 endpoints failing setup (worst host_req_ready, -666.5 ps), 502 hold buffers, hold +10.4 ps; global route 0 overflow, 4,158,500 um; detailed route stopped in its second pass (first pass 79 min, 6,195 violations); flat timing of the globally routed netlist on placement-estimated parasitics: 33 of 55 buses miss setup at the slow corner (worst -112.0 ps, cfg_rsp; first cause the clock derate on 29 of them; against the plan, the clock terms cost a median 27.5 ps and the data terms 16.4 ps more on the misses, flow/sta/terms.py), none misses hold at either corner, 22 meet both; walker 0 failures, equivalence PASS (runs/top/plan/tree) |
 | plan run at 4c7561d (planned cells held through the tree step's setup repair, sinks balanced again after legalization) | through global routing | tree 3,701 to 3,825 ps after the `clk_func` edge with 21,651 padding buffers; after the tree step setup -666.5 ps (host_req_ready) on 7,502 endpoints and hold -179.5 ps; global route 0 overflow, 4,499,445 um; check_clock: 363 of 377 segments over their planned clock cost at slow, 287 at fast; detailed routing stopped in its second pass after a first pass of 94 min that left 8,897 violations, so no routed figures (runs/top/plan/rebalanced) |
-| plan run's routing layers and the clock after global routing (6f22dd7 and after, hand runs on the tree step of 6f22dd7) | measured on global routes; no detailed route | with signals on M2 to M7 (32312dc) about two thirds of the planned nets' guides lie on M2 and M3, and on those routes' parasitics 38 of 55 buses miss setup at the slow corner (worst -224.9 ps), the planned data paths a median 42.8 ps over busplan's model; with signals on M4 to M7 only, 9 of 55 miss (worst -199.9 ps, cfg_req), the data paths a median 41.1 ps under the model, 211 overflow, but detailed routing stopped at its start (DRT-0255, pins in a crowd of stage cells with one routing cell of M1 to M3 to climb through); M2 and M3 adjusted to 0.8 and 0.6 still carry whole planned nets (30 of 55 miss, data a median 18.4 ps over); the routed clock spreads 74 ps between its 1st and 99th percentiles against 33 ps on the tree step's estimate, and a balancing pass after global routing (flow/top/post_grt.tcl) took the sinks from 2,345.1 to 2,455.8 ps down to 2,376.4 to 2,433.4 ps; with the planned nets taken up again onto M4 to M7 after a first route (flow/top/pre_grt.tcl) they lie 90% on M4 to M7 and their data paths take a median 48.1 ps less than the model, but the balancing after that route diverged (sinks 2,478.0 to 2,733.5 ps after three passes) and 19 of 55 buses miss setup at the slow corner (worst -211.3 ps), 13 miss hold at the fast corner (worst -129.8 ps); with the balancing on the first route, ahead of that reroute (`make top-plan` at 9382abb from an empty build folder), sinks 2,367.9 to 2,488.9 ps, 15 of 55 buses miss setup at the slow corner (worst -131.3 ps, cfg_rsp) and 8 miss hold at the fast corner (worst -80.0 ps), data a median 45.2 ps under the model and clock 4.8 ps under (runs/top/plan/layers) |
-| zero setup and hold violations on planned links at both corners, no new DRC, no overflow, other paths no worse, 15% fewer cells than the owner's script | open, missed | the plan run of 32312dc, timed flat before detailed routing on estimated parasitics, misses setup on 33 of 55 buses at the slow corner and meets hold on all; it has no detailed route; the one link that both it and the owner's routed run close has 28 cells against the owner's 8 (runs/top/plan/tree); the routed run of aabf8ac misses setup on 51 and hold on 39 of 55 buses (runs/top/plan/routed); the best global route so far, signals on M4 to M7 on the tree of 6f22dd7, misses setup on 9 of 55 at the slow corner and hold on 3 at the fast corner on its own parasitics, and was not routed in detail; the route of the flow at 9382abb misses setup on 15 and hold on 8 on its global routes' parasitics (runs/top/plan/layers) |
+| plan run's routing layers and the clock after global routing (6f22dd7 and after, hand runs on the tree step of 6f22dd7) | measured on global routes; no detailed route | with signals on M2 to M7 (32312dc) about two thirds of the planned nets' guides lie on M2 and M3, and on those routes' parasitics 38 of 55 buses miss setup at the slow corner (worst -224.9 ps), the planned data paths a median 42.8 ps over busplan's model; with signals on M4 to M7 only, 9 of 55 miss (worst -199.9 ps, cfg_req), the data paths a median 41.1 ps under the model, 211 overflow, but detailed routing stopped at its start (DRT-0255, pins in a crowd of stage cells with one routing cell of M1 to M3 to climb through); M2 and M3 adjusted to 0.8 and 0.6 still carry whole planned nets (30 of 55 miss, data a median 18.4 ps over); the routed clock spreads 74 ps between its 1st and 99th percentiles against 33 ps on the tree step's estimate, and a balancing pass after global routing (flow/top/post_grt.tcl) took the sinks from 2,345.1 to 2,455.8 ps down to 2,376.4 to 2,433.4 ps; with the planned nets taken up again onto M4 to M7 after a first route (flow/top/pre_grt.tcl) they lie 90% on M4 to M7 and their data paths take a median 48.1 ps less than the model, but the balancing after that route diverged (sinks 2,478.0 to 2,733.5 ps after three passes) and 19 of 55 buses miss setup at the slow corner (worst -211.3 ps), 13 miss hold at the fast corner (worst -129.8 ps); with the balancing on the first route, ahead of that reroute (`make top-plan` at 9382abb from an empty build folder), sinks 2,367.9 to 2,488.9 ps, 15 of 55 buses miss setup at the slow corner (worst -131.3 ps, cfg_rsp) and 8 miss hold at the fast corner (worst -80.0 ps), data a median 45.2 ps under the model and clock 4.8 ps under; its detailed route ended with 3 violations (the grid's M5 spot, item 24) and on the extraction 32 of 55 miss setup at the slow corner (worst -201.2 ps, cfg_req) and 14 miss hold at the fast corner (worst -107.8 ps), the data paths a median 49.3 ps over the model (runs/top/plan/layers) |
+| zero setup and hold violations on planned links at both corners, no new DRC, no overflow, other paths no worse, 15% fewer cells than the owner's script | open, missed | the plan run of 32312dc, timed flat before detailed routing on estimated parasitics, misses setup on 33 of 55 buses at the slow corner and meets hold on all; it has no detailed route; the one link that both it and the owner's routed run close has 28 cells against the owner's 8 (runs/top/plan/tree); the routed run of aabf8ac misses setup on 51 and hold on 39 of 55 buses (runs/top/plan/routed); the best global route so far, signals on M4 to M7 on the tree of 6f22dd7, misses setup on 9 of 55 at the slow corner and hold on 3 at the fast corner on its own parasitics, and was not routed in detail; the route of the flow at 9382abb misses setup on 15 and hold on 8 on its global routes' parasitics, and after detailed routing (3 DRC violations, the grid's M5 spot) and extraction setup on 32 of 55 at the slow corner (worst -201.2 ps) and hold on 14 at the fast corner (worst -107.8 ps) (runs/top/plan/layers) |
 | arrangement B and the netlist drop | open | not started |
 
 ## Known issues
@@ -175,7 +175,8 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
      1,392 planned nets still keep most of their guides on M2 and M3, gathered in a few hot
      spots, 453 of them on cfg_req and 151 on cfg_rsp, and cfg_rsp's worst path runs 140 um on
      M2 into its tree node's OR3x1.
-   None of these routes was routed in detail, and the owner's and nominal runs were not run on
+   Routed in detail and extracted, the route at 9382abb misses setup on 32 of 55 at the slow
+   corner (item 32). None of the other routes was routed in detail, and the owner's and nominal runs were not run on
    the new layers. busplan's `route.guide` still does not steer the router. The corridors are
    held by the FIXED planned cells along them, and each planned net's routed length is compared
    with its corridor after routing.
@@ -276,8 +277,8 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     the stock IR-drop report (4c7561d), so the top's IR drop is not analysed. The floorplan is
     frozen and was not changed.
 24. Detailed routing leaves shorts and an end-of-line violation to VDD on M5 at (1340.9, 833.4) um
-    in both the owner's run (2 shorts) and the plan run (2 shorts and 1 keep-out) of aabf8ac, the
-    same spot of the top grid in both. It is a defect of the frozen floorplan's grid, not of
+    in both the owner's run (2 shorts) and the plan run (2 shorts and 1 keep-out) of aabf8ac, and
+    again in the plan run at 9382abb (2 shorts and 1 keep-out), the same spot of the top grid in all. It is a defect of the frozen floorplan's grid, not of
     either run's cells, and was not mended.
 25. The nominal run's first global route ends with 53,504 overflow (M5 21,668, M3 13,713, M4
     10,464, M6 5,845, M2 1,812) centred near (1474, 819) um at the root, where the unstaged root
@@ -293,6 +294,8 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     power and function checks do not apply to this top as it stands (the blocks are judged by
     their views, there is no chip bench in signoff's form, and busplan's stages make the netlist
     differ from the RTL by design); the project's flat timing and equivalence check serve there.
+    The final stage of the plan run at 9382abb ran fill and its report but wrote no merged GDS
+    (6_final.gds), which was not looked into.
 27. busplan took 1,995 s on 14 threads for arrangement A at 4c7561d, beside a 4-thread cargo test
     run (501 to 567 s before the per-corner budgets of 25131e9, with the same plan size). For at
     least its last 15 minutes a single thread ran, and a backtrace showed it re-planning a wire
@@ -321,3 +324,13 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     with the parasitics' model, and the local trees below the pin buffers take more than the 150
     ps that busplan assumes (item 22). After legalization the second round removes pads from
     stacks that ended late one at a time, and left the latest sink 31 ps over its target.
+31. flow/top/corridor.tcl stops at its first routed net on OpenROAD 26Q2, because `dbWire
+    getLength` returns a SWIG pointer (`_..._p_uint64_t`) rather than a number. The plan run at
+    9382abb therefore has no corridor table, and `make top-plan` stopped there, before its
+    equivalence check and the comparison with the owner's run. The check was not rewritten.
+32. The planned data paths of the plan run at 9382abb take a median 45.2 ps less than busplan's
+    model on the global routes' parasitics, and 49.3 ps more on the extraction after detailed
+    routing (runs/top/plan/layers). The global-route estimate carries the platform's layer RC and
+    no coupling, and the detailed router may have moved nets; the nets were not compared one by
+    one. Decisions taken on global-route parasitics (the layer experiments of item 4) are
+    therefore about 95 ps optimistic for the data paths.

@@ -241,5 +241,33 @@ were full, or did not route them again at all, was not found.
 
 The run's detailed route started at 22:30 in the same make command, on 14 threads. Its first
 pass took about 80 minutes and left 7,306 violations (6,195 on the route of 32312dc, 8,897 on
-that of 4c7561d), at up to 34 GB; the second pass had reached 70% with 2,598 violations after
-49 minutes. No DRT-0255 was reported.
+that of 4c7561d), at up to 34 GB; the second pass left 456 (72 minutes), the third 188, and the
+route ended after 64 iterations with 3 violations (3 h 18 min for the step, 38.1 GB peak;
+route_drc_excerpt.txt): two shorts to VDD on M5 at (1,340.9, 833.3) um, on nets net2806 and
+net3199, the spot where the owner's run and the plan run of aabf8ac also kept theirs, and one
+end-of-line keep-out there. No DRT-0255 was reported. The route stage took 13,463 s in all and
+the final stage 294 s (OpenRCX extraction to 6_final.spef; this ORFS step wrote no merged GDS).
+
+## The routed, extracted chip (9382abb)
+
+Flat timing of the routed chip on the final stage's extraction, top and every partition's routed
+netlist and parasitics (flat_routed_slow_func.txt, flat_routed_fast_func.txt,
+terms_routed_slow_func.txt, links_routed.txt):
+
+| parasitics | slow setup misses (worst) | fast hold misses (worst) | data against model, median | clock against model, median |
+|---|---|---|---|---|
+| global routes (above) | 15 of 55 (-131.3 ps) | 8 (-80.0 ps) | -45.2 ps | -4.8 ps |
+| extracted after detailed routing | 32 of 55 (-201.2 ps, cfg_req) | 14 (-107.8 ps) | +49.3 ps | +4.1 ps |
+
+At the slow corner 3 buses also miss hold (worst -62.7 ps, flit_0_1_e); the test mode has no
+setup miss at either corner and the same hold misses as the func mode. The host paths (`hclk`)
+miss setup by 360.0 ps. Of the 29 misses that terms.py matched to a segment, 17 come first
+through the data path (a median 62.6 ps over the model) and 12 through the clock (43.4 ps). The
+planned data paths thus take about 95 ps more on the extraction than on the global routes'
+parasitics. The global-route estimate carries the platform's layer RC and no coupling, which may
+account for part of it; the nets were not compared one by one. The walker found 0 failures.
+
+flow/top/corridor.tcl stopped at its first routed net: `dbWire getLength` returns a SWIG pointer
+(`_..._p_uint64_t`) in this OpenROAD, so no corridor table was written, and the make target
+stopped there, before the equivalence check and the comparison with the owner's run, which were
+not run by it.
