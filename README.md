@@ -327,7 +327,8 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
 31. flow/top/corridor.tcl stops at its first routed net on OpenROAD 26Q2, because `dbWire
     getLength` returns a SWIG pointer (`_..._p_uint64_t`) rather than a number. The plan run at
     9382abb therefore has no corridor table, and `make top-plan` stopped there, before its
-    equivalence check and the comparison with the owner's run. The check was not rewritten.
+    equivalence check (run by hand afterwards on 6_final.v: PASS, 3,835 bits) and the comparison
+    with the owner's run (not run). The check was not rewritten.
 32. The planned data paths of the plan run at 9382abb take a median 45.2 ps less than busplan's
     model on the global routes' parasitics, and 49.3 ps more on the extraction after detailed
     routing (runs/top/plan/layers). The global-route estimate carries the platform's layer RC and

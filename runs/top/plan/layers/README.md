@@ -269,5 +269,7 @@ account for part of it; the nets were not compared one by one. The walker found 
 
 flow/top/corridor.tcl stopped at its first routed net: `dbWire getLength` returns a SWIG pointer
 (`_..._p_uint64_t`) in this OpenROAD, so no corridor table was written, and the make target
-stopped there, before the equivalence check and the comparison with the owner's run, which were
-not run by it.
+stopped there, before the equivalence check and the comparison with the owner's run. The
+equivalence check was then run by hand with the target's arguments (`make equiv-check` on
+6_final.v): PASS, 3,835 compared bits, 86 planned pins, 10 cycles in 26.5 s. The comparison with
+the owner's run was not run, since the owner's run was not rebuilt in this build folder.
