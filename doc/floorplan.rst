@@ -205,10 +205,11 @@ the global routes most sinks arrive 20 to 60 ps earlier than that estimate, by d
 and a pad that drives a detour later, so the routing session balances the sinks once more on the
 routes' own parasitics (``flow/top/post_grt.tcl``, up to ``TOP_GRT_BALANCE`` passes, 3 by
 default). Its target is the floor of its first pass, with no restart, and every pass legalizes its
-pads and routes the nets it changed incrementally. A pass that widens the spread is undone and ends them. The
-passes run on the first route, before the planned nets are routed again on their own layers,
-because on a route with the planned nets already on M4 to M7 each pass made the sinks later. With M4 and M5 in the clock's layer range the
-tree's sinks arrived up to 580 ps later, so the tree stays on M6 and M7 (``flow/top/pre_grt.tcl``).
+pads and routes the nets it changed incrementally. A pass that widens the spread is undone and
+ends them. The passes run on the first route, before the planned nets are routed again on their
+own layers, because on a route with the planned nets already on M4 to M7 each pass made the sinks
+later. With M4 and M5 in the clock's layer range the tree's sinks arrived up to 580 ps later, so
+the tree stays on M6 and M7 (``flow/top/pre_grt.tcl``).
 
 .. list-table:: Tree step of the plan run (slow corner, placement parasitics, ps after the ``clk_func`` edge; the mux output ``clk_core_o`` is reached at 787 ps in the run of 32312dc)
    :header-rows: 1

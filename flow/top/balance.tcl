@@ -46,20 +46,25 @@ proc ::unpad_pin {block name count} {
   return $removed
 }
 
-# every pad taken out of the tree, its loads joined to its input net; returns how many were
+# one pad taken out, its loads joined to its input net
+proc ::unpad_inst {inst} {
+  set upstream [[$inst findITerm A] getNet]
+  set downstream [[$inst findITerm Y] getNet]
+  foreach iterm [$downstream getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $downstream
+}
+
+# every pad taken out of the tree; returns how many were
 proc ::unpad_all {block} {
   set removed 0
   foreach inst [$block getInsts] {
     if {![string match balance_buf_* [$inst getName]]} continue
-    set upstream [[$inst findITerm A] getNet]
-    set downstream [[$inst findITerm Y] getNet]
-    foreach iterm [$downstream getITerms] {
-      if {[$iterm getInst] eq $inst} continue
-      $iterm disconnect
-      $iterm connect $upstream
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $downstream
+    unpad_inst $inst
     incr removed
   }
   return $removed
@@ -72,15 +77,7 @@ proc ::unpad_range {block first last} {
   for {set index $first} {$index < $last} {incr index} {
     set inst [$block findInst balance_buf_$index]
     if {$inst eq "NULL"} continue
-    set upstream [[$inst findITerm A] getNet]
-    set downstream [[$inst findITerm Y] getNet]
-    foreach iterm [$downstream getITerms] {
-      if {[$iterm getInst] eq $inst} continue
-      $iterm disconnect
-      $iterm connect $upstream
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $downstream
+    unpad_inst $inst
     incr removed
   }
   return $removed

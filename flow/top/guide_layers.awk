@@ -20,9 +20,10 @@ state == "box" && $0 == ")" { state = "name"; next }
 state == "box" && NF == 5 && $1 ~ /^-?[0-9]+$/ && $2 ~ /^-?[0-9]+$/ && $3 ~ /^-?[0-9]+$/ && $4 ~ /^-?[0-9]+$/ {
   if (index(net, prefix) == 1) {
     w = $3 - $1; h = $4 - $2
-    length_um[$5] += (w > h ? w : h) / dbu
-    net_total[net] += (w > h ? w : h) / dbu
-    if ($5 in low_layer) net_low[net] += (w > h ? w : h) / dbu
+    box_um = (w > h ? w : h) / dbu
+    length_um[$5] += box_um
+    net_total[net] += box_um
+    if ($5 in low_layer) net_low[net] += box_um
   }
   next
 }
@@ -41,9 +42,8 @@ END {
   for (layer in length_um) printf "%s %.3f (%.1f%%)\n", layer, length_um[layer] / 1e6, 100 * length_um[layer] / total
   printf "total %.3f\n", total / 1e6
   if (n_low == 0) exit 0
-  for (name in net_low) if (net_low[name] > 20 && net_low[name] > net_total[name] / 2) listed++
-  printf "# %d planned nets with more than half of their guide length, and over 20 um, on %s\n", listed, low
-  for (name in net_low) if (net_low[name] > 20 && net_low[name] > net_total[name] / 2)
-    printf "%s %.1f %.1f\n", name, net_low[name], net_total[name] | "sort"
+  for (name in net_low) if (net_low[name] > 20 && net_low[name] > net_total[name] / 2) listed[name] = 1
+  printf "# %d planned nets with more than half of their guide length, and over 20 um, on %s\n", length(listed), low
+  for (name in listed) printf "%s %.1f %.1f\n", name, net_low[name], net_total[name] | "sort"
   close("sort")
 }

@@ -28,7 +28,8 @@ if {![info exists ::env(GRT_SPEF)] || ![info exists ::env(GRT_NETLIST)]} {
 # padded, among the planned nets on M6 and M7 (not confirmed net by net). The planned nets' reroute
 # touches no clock net, so the clock should keep its balanced routes; the spread reports before
 # and after that reroute show whether it does. A pass that widens the spread is undone and ends
-# the passes; on the first route of the run at 9382abb the third pass took the spread from 88.9 to 121.0 ps.
+# the passes; on the first route of the run at 9382abb the third pass took the spread from 88.9
+# to 121.0 ps.
 set passes [expr {[info exists ::env(TOP_GRT_BALANCE)] && $::env(TOP_GRT_BALANCE) ne "" ? $::env(TOP_GRT_BALANCE) : 3}]
 if {![string is integer -strict $passes] || $passes < 0} {
   error "post_grt: TOP_GRT_BALANCE must be a number of passes, not '$passes'"
