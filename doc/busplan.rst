@@ -59,6 +59,10 @@ option                        default   meaning
 ``--detour F``                1.0       routed length over corridor length (at least 1)
                                         assumed by the slow corner's delay, slew and load
                                         checks; hold at the fast corner takes the corridor
+``--stage-model M``           ceff      late stage model: ``ceff`` (driver at an effective
+                                        capacitance, wire through one pole) or ``bound``
+                                        (driver at the total load, whole Elmore delay); see
+                                        Delay model
 ``--gcell UM``                5.4       routing grid cell size (20 rows of 0.27 um)
 ``--layers LO-HI``            M4-M7     routing layers that corridors may use
 ``--track-share F``           0.6       share of a grid edge's tracks that corridors may take
@@ -432,12 +436,59 @@ the lower one is used. k is the coupling share of the rules table that gives C_r
 straight span takes the k of its own layer. With ``--detour`` the late model stretches the late
 pair's wire, so R, C and D_w of the formula above are those of the stretched wire.
 
-The late (setup) model takes the worst of rise and fall over every arc of a cell at its total
-load, wire and pins, never at an effective capacitance. Late wire delay is D_late above, and the
-slew at the load is ``ramp`` times the driver's slew plus ``elmore_slew`` times that delay. The
-10-90% slew of a ramp of slew s through one pole of time constant tau is at most s + ln(9) tau (ln 9 tau is the slew of a step through the pole), and
-the pole delays the ramp's 50% point by at most tau, so these terms bound what OpenSTA's
-``dmp_ceff_elmore`` calculator finds on the same Elmore delay. The early (hold) model takes the smaller of rise and fall at the pin load plus the
+The late (setup) model takes the worst of rise and fall over every arc of a cell, at each stage
+on its own (rise and fall are not timed apart along a chain). It has two stage models, chosen
+with ``--stage-model``.
+
+With ``bound`` a cell is taken at its total load, wire and pins, never at an effective
+capacitance. Late wire delay is D_late above, and the slew at the load is ``ramp`` times the
+driver's slew plus ``elmore_slew`` times that delay. The 10-90% slew of a ramp of slew s through
+one pole of time constant tau is at most s + ln(9) tau (ln 9 tau is the slew of a step through
+the pole), and the pole delays the ramp's 50% point by at most tau, so these terms bound what
+OpenSTA's ``dmp_ceff_elmore`` calculator finds on the same Elmore delay.
+
+With ``ceff``, the default, a stage is timed much as that calculator times it, with the
+choices below leaning to the slow side:
+
+1. The span is an equivalent line of resistance R (the late wire's, detour included) and wire
+   capacitance C_w (with any capacitance that the planner lumps at the driver, such as a
+   broadcast's sibling load) into the pin load C_L. A share q of C_w sits at its far end and the
+   rest is distributed, with q chosen so that the line's Elmore delay is the span's late Elmore
+   delay D (D_late above, load included): q = 2 (D / R - C_L) / C_w - 1, held to [0, 1]. So
+   C_F = q C_w + C_L is lumped at the far end and C_D = (1 - q) C_w is distributed.
+2. The driving-point admittance of that line has the moments
+   y1 = C_D + C_F, y2 = -R (C_D^2 / 3 + C_D C_F + C_F^2) and
+   y3 = R^2 (2 C_D^3 / 15 + 2 C_D^2 C_F / 3 + 4 C_D C_F^2 / 3 + C_F^3), and its pi model has
+   the far capacitance C2 = y2^2 / y3, the resistance R_pi = -y3^2 / y2^3 and the near
+   capacitance C1 = y1 - C2. With no resistance, or no capacitance at all, the pi model is the total
+   load at the driver.
+3. The driver's slew s_0 is looked up at the total load y1, and its ramp lasts T_0 = s_0 / 0.8
+   (the 10-90% slew of a linear ramp is 0.8 of the ramp). The effective capacitance is the
+   charge that the ramp's whole length delivers: with tau_pi = R_pi C2,
+   C_eff = C1 + C2 (1 - (tau_pi / T_0) (1 - exp(-T_0 / tau_pi))). A slew at the total load is the
+   longest the driver can take, and the charge to the end of the ramp is more than the charge to
+   its 50% point, so C_eff is at least the value that matches the charge at the 50% point, and at
+   most y1.
+4. The cell's delay and output slew s_d are the worst over its arcs and edges at C_eff.
+5. The wire delay is that of a ramp of length T_0 through one pole of time constant
+   tau_w = 1.0924 D. The driver's own waveform on a resistive load has a slow tail, so the ramp
+   takes the slew at the total load rather than at C_eff. A uniform line driven by a step
+   reaches 50% at 0.3786 RC, which a single pole of the Elmore delay RC/2 reaches only with its
+   time constant 1.0924 times longer. The far end reaches
+   v(t) = (t - tau_w (1 - exp(-t / tau_w))) / T_0 up to T_0 and
+   1 - (tau_w / T_0) exp(-t / tau_w) (exp(T_0 / tau_w) - 1) after it. The wire delay is
+   t_50 - T_0 / 2, at most D, and the slew at the load is t_90 - t_10, at most s_0 + ln 9 D,
+   where t_p is the time at which v reaches p. So at the same input slew a ``ceff`` stage is
+   never slower than a ``bound`` stage.
+6. The ``late`` factor multiplies cell and wire delay as in ``bound``; ``ramp`` and
+   ``elmore_slew`` serve only ``bound``.
+
+The slew and load limit checks take the same stage model: a driver's load limit is checked
+against its total load in both. The early (hold) model is the same for both stage models.
+``tcl/calibrate.tcl`` shows whether ``ceff`` stays at or above OpenSTA (see Calibration); the
+properties above hold against one pole, not against OpenSTA's own reduction of the wire.
+
+The early (hold) model takes the smaller of rise and fall at the pin load plus the
 near share of the wire capacitance, and ``early_elmore`` times the Elmore delay, which is the
 least delay of the 50% point through one pole. A uniform line driven by a step reaches 50% at
 0.38 RC, which is 0.76 of its Elmore delay RC/2, so taking the whole Elmore delay (or 0.95 of it)
@@ -953,10 +1004,11 @@ a balanced bus with all its branches, and both buses of the root tree. A group k
 plan (status ``kept``) when
 
 * the options that shape a plan (``--gcell``, ``--layers``, ``--track-share``, ``--row-share``,
-  ``--skew``, ``--setup-margin``, ``--hold-margin``, ``--detour``, ``--degree``, ``--dont-use``,
-  ``--slew-margin``, ``--cap-margin``, ``--max-wire-length``) are the same, where an earlier plan
-  whose ``options`` lack ``setup_margin_ps``, ``hold_margin_ps`` or ``detour`` counts as made
-  with their defaults (0, 0 and 1),
+  ``--skew``, ``--setup-margin``, ``--hold-margin``, ``--detour``, ``--stage-model``,
+  ``--degree``, ``--dont-use``, ``--slew-margin``, ``--cap-margin``, ``--max-wire-length``) are
+  the same, where an earlier plan whose ``options`` lack ``setup_margin_ps``, ``hold_margin_ps``
+  or ``detour`` counts as made with their defaults (0, 0 and 1), and one that lacks
+  ``stage_model`` as made with ``bound``, the only stage model before the option,
 * every bus of the group is closed or kept in the earlier plan with the same signature (class,
   width, endpoint instances, pins with their transformed positions, port budgets and the
   partition's uncertainty, loop_base and depth, every mode's period, uncertainty and derates, and
@@ -1291,7 +1343,25 @@ small       slow    bf717e0    54        0.0 / 34.9 / 73.8 ps    0
 small       fast    bf717e0    54        4.8 / 24.4 / 37.4 ps    0
 views       slow    bf717e0    79        1.3 / 41.2 / 77.3 ps    0
 views       fast    bf717e0    79        5.0 / 24.2 / 43.5 ps    0
+unit        slow    ceff       44        0.0 / 8.3 / 23.2 ps     0
+unit        fast    ceff       44        2.6 / 13.9 / 21.1 ps    0
+views       slow    ceff       70        0.3 / 26.6 / 64.9 ps    0
+views       fast    ceff       70        1.9 / 28.1 / 50.1 ps    0
 ==========  ======  =========  ========  ======================  ==========
+
+The rows marked ceff come from the commit that makes ``--stage-model ceff`` the default, each
+plan made by that state with its default options; the small case without views was not run at
+that state. The fast rows show only that the early model did not change. The late model's
+margin at slow fell from a median of 41.2 to 26.6 ps on the views case, and its two smallest
+margins on the unit case are segments of under 6 um into a partition port, where the wire adds
+almost nothing and the cell delay matches OpenSTA's.
+
+The ceff stage model was also compared stage by stage with OpenSTA on five routed and extracted
+segments of the full-size plan run (``tests/late_gap.rs``, the worst bit of each segment at the
+slow corner, no derate). The model times each segment on its routed length with its own wire RC.
+It is 25.2 to 59.9 ps above OpenSTA, where the bound model was 111.8 to 168.3 ps above. Its wire
+delays and load slews lie within a few ps of OpenSTA's on the long hops, and most of the margin
+is the worse edge at every cell.
 
 At 3388495 the partition ports are timed from their views and segments beside a partition pin
 take the local latency. Neither changes the data part that the script compares. The plan has

@@ -20,6 +20,9 @@ pub struct Pessimism {
     /// factor on every early cell delay; NLDM delay can fall as the input slew grows (a large
     /// inverter into a small load), so the smallest input slew does not bound it
     pub early: f64,
+    /// late stage at an effective capacitance through one pole, or at the total load with the
+    /// whole Elmore delay
+    pub ceff: bool,
 }
 
 impl Default for Pessimism {
@@ -28,7 +31,7 @@ impl Default for Pessimism {
     // OpenSTA finds on the same Elmore delay. Driver delay is taken at the total load, never
     // at the smaller effective capacitance.
     fn default() -> Pessimism {
-        Pessimism { ramp: 1.0, elmore_slew: 9f64.ln(), late: 1.0, early_wire_share: 1.0 / 6.0, early_elmore: std::f64::consts::LN_2, early: 0.9 }
+        Pessimism { ramp: 1.0, elmore_slew: 9f64.ln(), late: 1.0, early_wire_share: 1.0 / 6.0, early_elmore: std::f64::consts::LN_2, early: 0.9, ceff: true }
     }
 }
 
@@ -357,17 +360,29 @@ impl CornerModel {
         self.cells.iter().position(|c| c.name == name)
     }
 
-    /// Late stage from the driver's input slew, through `wire_c` fF of wire with Elmore delay
-    /// `elmore` (ps, load included), into `load` fF.
-    pub fn stage_late(&self, driver: usize, input_slew: f64, wire_c: f64, elmore: f64, load: f64) -> StageLate {
+    /// Late stage from the driver's input slew, through `wire_c` fF and `wire_r` kOhm of wire
+    /// with Elmore delay `elmore` (ps, load included), into `load` fF.
+    pub fn stage_late(&self, driver: usize, input_slew: f64, wire_c: f64, wire_r: f64, elmore: f64, load: f64) -> StageLate {
         let p = self.pessimism;
-        let (cell_delay, driver_slew) = self.cells[driver].late(input_slew, wire_c + load);
-        StageLate {
-            cell_delay: cell_delay * p.late,
-            wire_delay: elmore * p.late,
-            driver_slew,
-            load_slew: p.ramp * driver_slew + p.elmore_slew * elmore,
+        let cell = &self.cells[driver];
+        if !p.ceff {
+            let (cell_delay, driver_slew) = cell.late(input_slew, wire_c + load);
+            return StageLate {
+                cell_delay: cell_delay * p.late,
+                wire_delay: elmore * p.late,
+                driver_slew,
+                load_slew: p.ramp * driver_slew + p.elmore_slew * elmore,
+            };
         }
+        let total = wire_c + load;
+        let (_, total_slew) = cell.late(input_slew, total);
+        let (near, r_pi, far) = pi_model(wire_r, wire_c, elmore, load);
+        let ceff = effective_capacitance(near, r_pi, far, total_slew / RAMP_SHARE).min(total);
+        let (cell_delay, driver_slew) = cell.late(input_slew, ceff);
+        let (wire_delay, load_slew) = ramp_through_pole(total_slew, DISTRIBUTED_POLE * elmore);
+        let wire_delay = wire_delay.min(elmore);
+        let load_slew = load_slew.min(p.ramp * total_slew + p.elmore_slew * elmore);
+        StageLate { cell_delay: cell_delay * p.late, wire_delay: wire_delay * p.late, driver_slew, load_slew }
     }
 
     /// Lower bound of a stage for hold: the driver into its pin load and the near share of the
@@ -386,13 +401,94 @@ impl CornerModel {
         let mut driver = flop;
         for k in 0..=count {
             let load = if k == count { self.cells[flop].input_cap } else { self.cells[repeater].input_cap };
-            let stage = self.stage_late(driver, slew, wire.c * span, wire.late_elmore(span, load), load);
+            let stage = self.stage_late(driver, slew, wire.c * span, wire.r * span, wire.late_elmore(span, load), load);
             arrival += stage.delay();
             slew = stage.load_slew;
             driver = repeater;
         }
         (arrival, slew)
     }
+}
+
+/// 10-90% slew over the length of a linear ramp
+pub const RAMP_SHARE: f64 = 0.8;
+
+/// Time constant over Elmore delay of the pole that a wire is timed through. A uniform RC line
+/// driven by a step reaches 50% at 0.3786 RC, later than a single pole of its Elmore delay RC/2.
+pub const DISTRIBUTED_POLE: f64 = 0.3786 * 2.0 / std::f64::consts::LN_2;
+
+/// Pi model (near C, R, far C) of a line of `r` kOhm and `c` fF into `load` fF whose Elmore
+/// delay is `elmore`: the share of `c` that the delay puts at the far end is lumped there and the
+/// rest is distributed.
+pub fn pi_model(r: f64, c: f64, elmore: f64, load: f64) -> (f64, f64, f64) {
+    let total = c + load;
+    if r <= 0.0 || total <= 0.0 {
+        return (total, 0.0, 0.0);
+    }
+    let share = if c > 0.0 { (2.0 * (elmore / r - load) / c - 1.0).clamp(0.0, 1.0) } else { 0.0 };
+    let far = share * c + load;
+    let spread = c - share * c;
+    let y2 = -r * (spread * spread / 3.0 + spread * far + far * far);
+    let y3 = r * r * (2.0 * spread.powi(3) / 15.0 + 2.0 * spread * spread * far / 3.0 + 4.0 * spread * far * far / 3.0 + far.powi(3));
+    if y3 <= 0.0 || y2 >= 0.0 {
+        return (total, 0.0, 0.0);
+    }
+    let c2 = y2 * y2 / y3;
+    let r_pi = -y3 * y3 / (y2 * y2 * y2);
+    ((total - c2).max(0.0), r_pi, c2)
+}
+
+/// Capacitance that a ramp of `length` ps charges through the pi model by its end, as a share
+/// of the far capacitance added to the near one.
+pub fn effective_capacitance(near: f64, r_pi: f64, far: f64, length: f64) -> f64 {
+    let tau = r_pi * far;
+    if far <= 0.0 || tau <= 0.0 {
+        return near + far;
+    }
+    if length <= 0.0 {
+        return near;
+    }
+    let x = length / tau;
+    near + far * (1.0 - (-(-x).exp_m1()) / x)
+}
+
+/// Delay of the 50% point and 10-90% slew of a ramp of slew `slew` through one pole of time
+/// constant `tau`.
+pub fn ramp_through_pole(slew: f64, tau: f64) -> (f64, f64) {
+    if tau <= 0.0 {
+        return (0.0, slew.max(0.0));
+    }
+    let length = (slew / RAMP_SHARE).max(0.0);
+    let at = |p: f64| pole_crossing(length, tau, p);
+    (at(0.5) - length / 2.0, at(0.9) - at(0.1))
+}
+
+/// Time at which a ramp of `length` through a pole of `tau` reaches the fraction `p`.
+fn pole_crossing(length: f64, tau: f64, p: f64) -> f64 {
+    // after the ramp: 1 - (tau / length) exp(-(t - length) / tau) (1 - exp(-length / tau)),
+    // written so that a ramp far longer than the pole does not overflow
+    let charged = if length > 0.0 { -(-length / tau).exp_m1() * tau / length } else { 1.0 };
+    if charged >= 1.0 - p {
+        return length + tau * (charged / (1.0 - p)).ln();
+    }
+
+    // during the ramp: t - tau (1 - exp(-t / tau)) = p length, convex in t, so Newton's method
+    // from an upper bound falls onto the root
+    let target = p * length;
+    let mut t = (target + tau).min(length);
+    for _ in 0..60 {
+        let f = t + tau * (-t / tau).exp_m1() - target;
+        let slope = -(-t / tau).exp_m1();
+        if slope <= 0.0 {
+            break;
+        }
+        let step = f / slope;
+        t -= step;
+        if step.abs() < 1e-9 * (1.0 + t.abs()) {
+            break;
+        }
+    }
+    t
 }
 
 /// Setup requirement of a partition view's input with the partition's derates, which
@@ -717,5 +813,77 @@ pub(crate) mod tests {
         let b = reach(&corner, 0, &[1, 2], wire, 600.0, 1.05, 200.0);
         let c = reach(&corner, 0, &[1, 2], Wire::uncoupled(0.04, 0.24), 400.0, 1.05, 200.0);
         assert!(a > 100.0 && b > a && c < a, "{} {} {}", a, b, c);
+    }
+}
+
+#[cfg(test)]
+mod stage_model {
+    use super::*;
+
+    // far-end waveform of a ramp through one pole, stepped finely
+    fn simulated(slew: f64, tau: f64) -> (f64, f64) {
+        let length = slew / RAMP_SHARE;
+        let dt = 1e-3;
+        let (mut t, mut v) = (0.0, 0.0);
+        let mut crossings = [f64::NAN; 3];
+        while crossings.iter().any(|c| c.is_nan()) {
+            let input = if length > 0.0 { (t / length).min(1.0) } else { 1.0 };
+            let next = v + dt * (input - v) / tau;
+            for (i, p) in [0.1, 0.5, 0.9].iter().enumerate() {
+                if crossings[i].is_nan() && next >= *p {
+                    crossings[i] = t + dt * (p - v) / (next - v);
+                }
+            }
+            v = next;
+            t += dt;
+        }
+        (crossings[1] - length / 2.0, crossings[2] - crossings[0])
+    }
+
+    #[test]
+    fn ramp_through_pole_matches_a_stepped_pole() {
+        for (slew, tau) in [(0.0, 40.0), (10.0, 40.0), (40.0, 40.0), (200.0, 30.0), (30.0, 5.0)] {
+            let (delay, out) = ramp_through_pole(slew, tau);
+            let (sim_delay, sim_out) = simulated(slew, tau);
+            assert!((delay - sim_delay).abs() < 0.05 && (out - sim_out).abs() < 0.05, "{} {}: {} {} against {} {}", slew, tau, delay, out, sim_delay, sim_out);
+            assert!(delay >= std::f64::consts::LN_2 * tau - 1e-9 && delay <= tau + 1e-9);
+            assert!(out <= slew + 9f64.ln() * tau + 1e-9);
+        }
+    }
+
+    #[test]
+    fn pi_model_keeps_the_moments_of_a_uniform_line() {
+        // O'Brien and Savarino's pi model of an unloaded line: C/6, 12 R / 25, 5 C / 6
+        let (near, r_pi, far) = pi_model(2.0, 30.0, 2.0 * 30.0 / 2.0, 0.0);
+        assert!((near - 5.0).abs() < 1e-9 && (r_pi - 0.96).abs() < 1e-9 && (far - 25.0).abs() < 1e-9);
+
+        // all of the wire at the far end leaves a lumped RC
+        let (near, r_pi, far) = pi_model(2.0, 30.0, 2.0 * 32.0, 2.0);
+        assert!(near.abs() < 1e-9 && (r_pi - 2.0).abs() < 1e-9 && (far - 32.0).abs() < 1e-9);
+    }
+
+    #[test]
+    fn effective_capacitance_lies_between_the_near_and_the_total() {
+        let (near, r_pi, far) = pi_model(2.6, 31.0, 2.6 * (31.0 * 0.95 + 0.6), 0.6);
+        let mut last = near;
+        for length in [1.0, 10.0, 40.0, 200.0, 5000.0] {
+            let ceff = effective_capacitance(near, r_pi, far, length);
+            assert!(ceff > last && ceff < near + far);
+            last = ceff;
+        }
+        assert!(near + far - last < 0.05 * far);
+    }
+
+    #[test]
+    fn ceff_stage_is_never_slower_than_the_bound() {
+        let mut corner = tests::test_corner();
+        for (c, r, load) in [(0.0, 0.0, 1.0), (5.0, 0.1, 0.9), (30.0, 2.5, 0.9), (60.0, 6.0, 0.6)] {
+            let elmore = r * (c * 0.9 + load);
+            corner.pessimism.ceff = true;
+            let ceff = corner.stage_late(1, 40.0, c, r, elmore, load);
+            corner.pessimism.ceff = false;
+            let bound = corner.stage_late(1, 40.0, c, r, elmore, load);
+            assert!(ceff.cell_delay <= bound.cell_delay + 1e-9 && ceff.wire_delay <= bound.wire_delay + 1e-9 && ceff.load_slew <= bound.load_slew + 1e-9, "{:?} {:?}", ceff, bound);
+        }
     }
 }

@@ -6,6 +6,7 @@ const USAGE: &str = "usage:
                --sdc MODE=FILE... --partition-sdc MASTER=FILE... --rc FILE --rules FILE
                --bus FILE [--previous FILE] [--degree N] [--skew PS]
                [--setup-margin PS] [--hold-margin PS] [--detour F]
+               [--stage-model ceff|bound]
                [--gcell UM] [--layers LO-HI] [--track-share F] [--row-share F]
                [--dont-use GLOB...] [--threads N] [--time-limit S]
                [--slew-margin PCT] [--cap-margin PCT] [--max-wire-length UM]
@@ -81,6 +82,12 @@ fn plan(args: &[String]) -> Result<()> {
             "--setup-margin" => options.setup_margin_ps = number(&option, &single()?)?,
             "--hold-margin" => options.hold_margin_ps = number(&option, &single()?)?,
             "--detour" => options.detour = number(&option, &single()?)?,
+            "--stage-model" => {
+                options.stage_model = single()?;
+                if !matches!(options.stage_model.as_str(), "ceff" | "bound") {
+                    return Err(Error::usage("--stage-model must be ceff or bound"));
+                }
+            }
             "--gcell" => options.gcell_um = number(&option, &single()?)?,
             "--track-share" => options.track_share = number(&option, &single()?)?,
             "--row-share" => options.row_share = number(&option, &single()?)?,

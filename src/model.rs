@@ -756,6 +756,9 @@ pub struct Options {
     /// routed over corridor length that the slow corner's setup, slew and load checks assume
     #[serde(default = "default_detour")]
     pub detour: f64,
+    /// late stage model, "ceff" or "bound"
+    #[serde(default = "default_stage_model")]
+    pub stage_model: String,
     pub gcell_um: f64,
     pub layer_low: String,
     pub layer_high: String,
@@ -792,6 +795,10 @@ pub struct Options {
 
 fn default_detour() -> f64 {
     1.0
+}
+
+fn default_stage_model() -> String {
+    "ceff".into()
 }
 
 fn default_hold_reach() -> f64 {
@@ -832,6 +839,7 @@ impl Default for Options {
             setup_margin_ps: 0.0,
             hold_margin_ps: 0.0,
             detour: default_detour(),
+            stage_model: default_stage_model(),
             gcell_um: 5.4,
             layer_low: "M4".into(),
             layer_high: "M7".into(),

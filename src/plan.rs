@@ -255,8 +255,10 @@ impl<'a> Ctx<'a> {
     fn new(inputs: &'a Inputs, settings: &'a Settings) -> Result<Ctx<'a>> {
         let cells = select_cells(inputs)?;
         let names: Vec<&str> = cells.info.iter().map(|c| c.name.as_str()).collect();
-        let mut slow = CornerModel::build("slow", inputs.library(Corner::Slow), &names, settings.clock_slew[0], settings.pessimism)?;
-        let mut fast = CornerModel::build("fast", inputs.library(Corner::Fast), &names, settings.clock_slew[1], settings.pessimism)?;
+        let mut pessimism = settings.pessimism;
+        pessimism.ceff = inputs.options.stage_model != "bound";
+        let mut slow = CornerModel::build("slow", inputs.library(Corner::Slow), &names, settings.clock_slew[0], pessimism)?;
+        let mut fast = CornerModel::build("fast", inputs.library(Corner::Fast), &names, settings.clock_slew[1], pessimism)?;
         // room is counted in row sites, so a cell takes its LEF area
         for (k, info) in cells.info.iter().enumerate() {
             slow.cells[k].area = info.area;
@@ -1766,8 +1768,8 @@ fn fanout_buffer(ctx: &mut Ctx, bus: &crate::model::Bus, pin: Point, load: f64) 
     let slow = &ctx.slow;
     let delay = |buffer: usize| {
         let cap = slow.cells[buffer].input_cap;
-        let stub = slow.stage_late(driver, slow.clock_slew, 0.0, 0.0, cap);
-        let out = slow.stage_late(buffer, stub.load_slew, load, 0.0, 0.0);
+        let stub = slow.stage_late(driver, slow.clock_slew, 0.0, 0.0, 0.0, cap);
+        let out = slow.stage_late(buffer, stub.load_slew, load, 0.0, 0.0, 0.0);
         if out.driver_slew <= ctx.settings.max_slew && load <= slow.cells[buffer].max_capacitance * (1.0 - ctx.inputs.options.cap_margin / 100.0) {
             stub.delay() + out.delay()
         } else {
@@ -2582,10 +2584,13 @@ fn restore(b: &mut Builder, wirings: &[Wiring], fanouts: &BTreeMap<String, (Poin
     // settings that shape a plan must be the same
     let current = serde_json::to_value(&inputs.options).unwrap_or_default();
     let defaults = serde_json::to_value(crate::model::Options::default()).unwrap_or_default();
-    for key in ["gcell_um", "layer_low", "layer_high", "track_share", "row_share", "skew_ps", "setup_margin_ps", "hold_margin_ps", "detour", "degree", "dont_use", "slew_margin", "cap_margin", "max_wire_length_um"] {
+    let bound = serde_json::Value::from("bound");
+    for key in ["gcell_um", "layer_low", "layer_high", "track_share", "row_share", "skew_ps", "setup_margin_ps", "hold_margin_ps", "detour", "stage_model", "degree", "dont_use", "slew_margin", "cap_margin", "max_wire_length_um"] {
         let earlier = match previous.options.get(key) {
             // a plan made before the margins and the detour had their defaults
             None if matches!(key, "setup_margin_ps" | "hold_margin_ps" | "detour") => defaults.get(key),
+            // and before the stage model could be chosen
+            None if key == "stage_model" => Some(&bound),
             value => value,
         };
         if earlier != current.get(key) {

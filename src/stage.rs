@@ -51,10 +51,10 @@ impl Sums {
     /// Late capacitance and Elmore delay into `load` on the wire stretched `detour` times. The
     /// coupling share k of the span sits at its far end, as the extractor writes a straight
     /// routed piece, so the delay is D_w + k (R C - D_w) + R load.
-    fn late(&self, j: usize, k: usize, load: f64, detour: f64) -> (f64, f64) {
+    fn late(&self, j: usize, k: usize, load: f64, detour: f64) -> (f64, f64, f64) {
         let (r, c, elmore) = self.span(j, k);
         let (r, c, elmore) = (detour * r, detour * c, detour * detour * elmore);
-        (c, elmore + self.share(j, k) * (r * c - elmore) + r * load)
+        (c, r, elmore + self.share(j, k) * (r * c - elmore) + r * load)
     }
 }
 
@@ -105,8 +105,9 @@ impl Line {
         *self.at.last().unwrap_or(&0.0)
     }
 
-    /// Wire capacitance and late Elmore delay from point j to point k into `load`, for setup.
-    pub fn late(&self, j: usize, k: usize, load: f64) -> (f64, f64) {
+    /// Wire capacitance, resistance and late Elmore delay from point j to point k into `load`,
+    /// for setup.
+    pub fn late(&self, j: usize, k: usize, load: f64) -> (f64, f64, f64) {
         self.late.late(j, k, load, self.detour)
     }
 
@@ -118,7 +119,7 @@ impl Line {
     }
 
     /// The late figures on the RC of the limit checks.
-    pub fn limit(&self, j: usize, k: usize, load: f64) -> (f64, f64) {
+    pub fn limit(&self, j: usize, k: usize, load: f64) -> (f64, f64, f64) {
         self.limit.as_ref().unwrap_or(&self.late).late(j, k, load, self.detour)
     }
 
@@ -399,7 +400,7 @@ impl<'a> Problem<'a> {
                 Source::Port { driver } => (driver, self.source_extra_load),
                 Source::Fanout { driver, buffer, stub_c, stub_r, stub_k } => {
                     let cap = self.slow.cells[buffer].input_cap;
-                    let stub = self.slow.stage_late(driver, input_slew, stub_c, stub_r * (stub_c * (1.0 + stub_k) / 2.0 + cap), cap);
+                    let stub = self.slow.stage_late(driver, input_slew, stub_c, stub_r, stub_r * (stub_c * (1.0 + stub_k) / 2.0 + cap), cap);
                     let timing = &self.slow.cells[driver];
                     if stub.driver_slew > timing.max_transition * self.slew_factor
                         || stub.load_slew > self.slow.cells[buffer].max_transition * self.slew_factor
@@ -412,8 +413,8 @@ impl<'a> Problem<'a> {
                 }
             },
         };
-        let (wire_c, elmore) = self.line.limit(j, k, load);
-        let stage = self.slow.stage_late(cell, input_slew, wire_c + extra, elmore, load);
+        let (wire_c, wire_r, elmore) = self.line.limit(j, k, load);
+        let stage = self.slow.stage_late(cell, input_slew, wire_c + extra, wire_r, elmore, load);
         let timing = &self.slow.cells[cell];
         let legal = stage.driver_slew <= timing.max_transition * self.slew_factor
             && stage.load_slew <= load_max_transition * self.slew_factor
@@ -434,11 +435,11 @@ impl<'a> Problem<'a> {
     }
 
     fn drive_timing(&self, driver: Driver, state: &State, j: usize, k: usize, load: f64, fast_load: f64) -> State {
-        let (wire_c, elmore) = self.line.late(j, k, load);
+        let (wire_c, wire_r, elmore) = self.line.late(j, k, load);
         let (fast_c, fast_elmore) = self.line.early(j, k, fast_load);
         match driver {
             Driver::Cell(cell) => {
-                let late = self.slow.stage_late(cell, state.slew, wire_c, elmore, load);
+                let late = self.slow.stage_late(cell, state.slew, wire_c, wire_r, elmore, load);
                 let (early, early_slew) = self.fast.stage_early(cell, state.early_slew, fast_c, fast_elmore, fast_load);
                 State {
                     arrival: state.arrival + late.delay(),
@@ -451,7 +452,7 @@ impl<'a> Problem<'a> {
             Driver::Source => match self.source {
                 Source::Flop { cell } => {
                     let extra = self.source_extra_load;
-                    let late = self.slow.stage_late(cell, state.slew, wire_c + extra, elmore, load);
+                    let late = self.slow.stage_late(cell, state.slew, wire_c + extra, wire_r, elmore, load);
                     let (early, early_slew) = self.fast.stage_early(cell, state.early_slew, fast_c, fast_elmore, fast_load + extra);
                     State { arrival: late.delay(), slew: late.load_slew, early_arrival: early, early_slew, limit_slew: 0.0 }
                 }
@@ -459,7 +460,7 @@ impl<'a> Problem<'a> {
                     // the partition's budget covers its flop into no load, so only the extra
                     // delay from the top-level wire is added, and nothing for hold
                     let extra = self.source_extra_load;
-                    let late = self.slow.stage_late(driver, state.slew, wire_c + extra, elmore, load);
+                    let late = self.slow.stage_late(driver, state.slew, wire_c + extra, wire_r, elmore, load);
                     let (bare, _) = self.slow.cells[driver].late(state.slew, 0.0);
                     let (_, early_slew) = self.fast.stage_early(driver, state.early_slew, fast_c, fast_elmore, fast_load);
                     State {
@@ -474,9 +475,9 @@ impl<'a> Problem<'a> {
                     // as for a port, plus the buffer; the stub's own early delay is left out
                     let extra = self.source_extra_load;
                     let cap = self.slow.cells[buffer].input_cap;
-                    let stub = self.slow.stage_late(driver, state.slew, stub_c, stub_r * (stub_c * (1.0 + stub_k) / 2.0 + cap), cap);
+                    let stub = self.slow.stage_late(driver, state.slew, stub_c, stub_r, stub_r * (stub_c * (1.0 + stub_k) / 2.0 + cap), cap);
                     let (bare, _) = self.slow.cells[driver].late(state.slew, 0.0);
-                    let late = self.slow.stage_late(buffer, stub.load_slew, wire_c + extra, elmore, load);
+                    let late = self.slow.stage_late(buffer, stub.load_slew, wire_c + extra, wire_r, elmore, load);
                     let fast_cap = self.fast.cells[buffer].input_cap_min;
                     let (_, stub_early_slew) = self.fast.stage_early(driver, state.early_slew, stub_c, 0.0, fast_cap);
                     let (early, early_slew) = self.fast.stage_early(buffer, stub_early_slew, fast_c, fast_elmore, fast_load + extra);
@@ -545,7 +546,7 @@ impl<'a> Problem<'a> {
                 Sink::Flop { cell, .. } => (Some(cell), 0.0, 0.0, state.slew, state.early_slew),
                 Sink::Or { gate, flop } => {
                     let load = self.slow.cells[flop].input_cap;
-                    let late = self.slow.stage_late(gate, state.slew, 0.0, 0.0, load);
+                    let late = self.slow.stage_late(gate, state.slew, 0.0, 0.0, 0.0, load);
                     let (early, early_out) = self.fast.stage_early(gate, state.early_slew, 0.0, 0.0, self.fast.cells[flop].input_cap_min);
                     (Some(flop), late.delay(), early, late.load_slew, early_out)
                 }
@@ -656,7 +657,7 @@ impl<'a> Problem<'a> {
                 Source::Flop { cell } | Source::Port { driver: cell } => (cell, self.source_extra_load),
                 Source::Fanout { driver, buffer, stub_c, stub_r, stub_k } => {
                     let cap = self.slow.cells[buffer].input_cap;
-                    let stub = self.slow.stage_late(driver, input_slew, stub_c, stub_r * (stub_c * (1.0 + stub_k) / 2.0 + cap), cap);
+                    let stub = self.slow.stage_late(driver, input_slew, stub_c, stub_r, stub_r * (stub_c * (1.0 + stub_k) / 2.0 + cap), cap);
                     let timing = &self.slow.cells[driver];
                     if stub.driver_slew > timing.max_transition * self.slew_factor {
                         return format!("{} slew {:.0} ps > {:.0} ps into the fanout buffer", timing.name, stub.driver_slew, timing.max_transition * self.slew_factor);
@@ -666,8 +667,8 @@ impl<'a> Problem<'a> {
                 }
             },
         };
-        let (wire_c, elmore) = self.line.limit(j, k, load);
-        let stage = self.slow.stage_late(cell, input_slew, wire_c + extra, elmore, load);
+        let (wire_c, wire_r, elmore) = self.line.limit(j, k, load);
+        let stage = self.slow.stage_late(cell, input_slew, wire_c + extra, wire_r, elmore, load);
         let timing = &self.slow.cells[cell];
         if stage.driver_slew > timing.max_transition * self.slew_factor {
             format!("{} output slew {:.0} ps > {:.0} ps (max_transition less the margin)", timing.name, stage.driver_slew, timing.max_transition * self.slew_factor)
@@ -750,7 +751,7 @@ impl<'a> Problem<'a> {
             while span <= self.max_span_um + 1e-9 {
                 let elmore = wire.late_elmore(span, cap);
                 for s in timing.slew_points(self.max_slew) {
-                    let stage = self.slow.stage_late(r, s, wire.c * span, elmore, cap);
+                    let stage = self.slow.stage_late(r, s, wire.c * span, wire.r * span, elmore, cap);
                     if stage.load_slew <= self.max_slew {
                         per_um = per_um.min(stage.delay() / span);
                     }
@@ -1172,19 +1173,19 @@ impl<'a> Problem<'a> {
             None => (self.line.points() - 1, self.sink_cap()),
         };
         let slew = self.slow.clock_slew;
-        let (driver, wire_c, elmore, load) = match self.source {
+        let (driver, wire_c, wire_r, elmore, load) = match self.source {
             Source::Flop { .. } => return 0.0,
             Source::Port { driver } => {
-                let (wire_c, elmore) = self.line.late(0, point, load);
-                (driver, wire_c + self.source_extra_load, elmore, load)
+                let (wire_c, wire_r, elmore) = self.line.late(0, point, load);
+                (driver, wire_c + self.source_extra_load, wire_r, elmore, load)
             }
             Source::Fanout { driver, buffer, stub_c, stub_r, stub_k } => {
                 let cap = self.slow.cells[buffer].input_cap;
-                (driver, stub_c, stub_r * (stub_c * (1.0 + stub_k) / 2.0 + cap), cap)
+                (driver, stub_c, stub_r, stub_r * (stub_c * (1.0 + stub_k) / 2.0 + cap), cap)
             }
         };
         let (bare, _) = self.slow.cells[driver].late(slew, 0.0);
-        self.slow.stage_late(driver, slew, wire_c, elmore, load).cell_delay - bare * self.slow.pessimism.late
+        self.slow.stage_late(driver, slew, wire_c, wire_r, elmore, load).cell_delay - bare * self.slow.pessimism.late
     }
 
     /// Timing of a given chain of cells, or None when it breaks a slew limit or has odd
@@ -1335,7 +1336,9 @@ mod tests {
     #[test]
     fn source_load_delay_is_the_arc_at_the_first_load_less_the_arc_at_none() {
         // the test cells are linear in load, 1.5 ps/fF for the flop that drives the port
-        let corner = test_corner();
+        // figures of the bound stage model
+        let mut corner = test_corner();
+        corner.pessimism.ceff = false;
         let line = straight(300.0, 10.0);
         let p = problem(&corner, &corner, &line, 600.0, vec![0]);
         let placed = [Placed { point: 12, cell: 1 }, Placed { point: 25, cell: 1 }];
@@ -1407,14 +1410,14 @@ mod tests {
         // first piece alone, stretched to 15 um, k 0.5
         let (r, c) = (1.5 * 10.0 * 0.02, 1.5 * 10.0 * 0.2);
         let d_w = r * c / 2.0;
-        let (wire_c, delay) = line.late(0, 1, load);
+        let (wire_c, _, delay) = line.late(0, 1, load);
         assert!((wire_c - c).abs() < 1e-9 && (delay - (d_w + 0.5 * (r * c - d_w) + r * load)).abs() < 1e-9);
 
         // both pieces take the larger k of 0.8, and the piece of no length adds none
         let (r1, c1, r2, c2) = (0.3, 3.0, 1.5 * 20.0 * 0.05, 1.5 * 20.0 * 0.1);
         let d_w = r1 * (c1 / 2.0 + c2) + r2 * c2 / 2.0;
         let (r, c) = (r1 + r2, c1 + c2);
-        let (_, delay) = line.late(0, 3, load);
+        let (_, _, delay) = line.late(0, 3, load);
         assert!((delay - (d_w + 0.8 * (r * c - d_w) + r * load)).abs() < 1e-9, "{}", delay);
 
         // the early wire keeps its own pieces, distributed and unstretched
@@ -1512,7 +1515,7 @@ mod tests {
             let mut from = 0;
             for e in &plan.placed {
                 let (c, elmore) = line.early(from, e.point, corner.cells[e.cell].input_cap);
-                let stage = corner.stage_late(driver, slew, c, elmore, corner.cells[e.cell].input_cap);
+                let stage = corner.stage_late(driver, slew, c, 0.0, elmore, corner.cells[e.cell].input_cap);
                 assert!(stage.load_slew <= 50.0 + 1e-9 && stage.driver_slew <= 50.0 + 1e-9, "{:?}", stage);
                 slew = if corner.cells[e.cell].role == Role::Flop { corner.clock_slew } else { stage.load_slew };
                 driver = e.cell;
@@ -1595,7 +1598,9 @@ mod tests {
 
     #[test]
     fn partition_end_segments_take_the_local_latency() {
-        let corner = test_corner();
+        // figures of the bound stage model
+        let mut corner = test_corner();
+        corner.pessimism.ceff = false;
         let line = straight(1600.0, 20.0);
         let mut p = problem(&corner, &corner, &line, 700.0, vec![0]);
         p.modes = vec![limits_at(700.0, 1500.0)];

@@ -100,7 +100,8 @@ fn platform() -> Platform {
     let mut names: Vec<&str> = names.iter().map(|n| n.as_str()).collect();
     names.sort();
     names.dedup();
-    let model = CornerModel::build("slow", &library, &names, 30.0, Pessimism::default()).unwrap();
+    // the split below is that of the bound stage model
+    let model = CornerModel::build("slow", &library, &names, 30.0, Pessimism { ceff: false, ..Pessimism::default() }).unwrap();
 
     let lef = busplan::lef::Lef::read_files(&[format!("{}/lef/asap7_tech_1x_201209.lef", asap7)]).unwrap();
     let mut technology: Technology = lef.technology;
@@ -185,9 +186,9 @@ fn split_segment(platform: &Platform, stages: &[Stage], print: bool) -> Split {
 
         let points = line(platform, stage, 1.0).points() - 1;
         let c_scale = stage.c_ext / line(platform, stage, 1.0).late(0, points, 0.0).0.max(1e-9);
-        let (wire_c, late) = line(platform, stage, 1.0).late(0, points, load);
-        let (_, late_ext_c) = line(platform, stage, c_scale).late(0, points, load);
-        let result = model.stage_late(driver, slew, wire_c, late, load);
+        let (wire_c, wire_r, late) = line(platform, stage, 1.0).late(0, points, load);
+        let (_, _, late_ext_c) = line(platform, stage, c_scale).late(0, points, load);
+        let result = model.stage_late(driver, slew, wire_c, wire_r, late, load);
 
         let cell_total = edge_delay(timing, stage.rise, stage.in_slew, stage.cap);
         let cell_slew = edge_delay(timing, stage.rise, slew, stage.cap);
@@ -258,8 +259,8 @@ fn variant(platform: &Platform, stages: &[Stage], change: &str) -> f64 {
         }
         let shifted = Platform { model: model.clone(), wires };
         let geometry = line(&shifted, stage, scale);
-        let (wire_c, late) = geometry.late(0, geometry.points() - 1, load);
-        let mut result = model.stage_late(driver, slew, wire_c, late, load);
+        let (wire_c, wire_r, late) = geometry.late(0, geometry.points() - 1, load);
+        let mut result = model.stage_late(driver, slew, wire_c, wire_r, late, load);
         if change == "OpenSTA Ceff" {
             result.cell_delay = model.cells[driver].late(slew, stage.ceff).0;
         }
@@ -286,7 +287,7 @@ fn edge_path(platform: &Platform, stages: &[Stage], rise: bool) -> f64 {
         }
         let load = model.cells[model.cell(&stage.load_cell).unwrap()].input_cap;
         let geometry = line(platform, stage, 1.0);
-        let (wire_c, late) = geometry.late(0, geometry.points() - 1, load);
+        let (wire_c, _, late) = geometry.late(0, geometry.points() - 1, load);
         let arc = &timing.arcs[0];
         let (delay, driver_slew) = if edge {
             (arc.rise.lookup(slew, wire_c + load), arc.rise_slew.lookup(slew, wire_c + load))
@@ -374,5 +375,39 @@ fn late_model_bounds_opensta_on_routed_segments() {
             print!(" {:>15.1}", LATE_DERATE * variant(&platform, segment, change));
         }
         println!();
+    }
+}
+
+/// Late arrival of a segment with the ceff stage model.
+fn ceff_arrival(platform: &Platform, stages: &[Stage]) -> f64 {
+    let mut model = platform.model.clone();
+    model.pessimism.ceff = true;
+    let mut slew = model.clock_slew;
+    let mut arrival = 0.0;
+    for stage in stages {
+        let driver = model.cell(&stage.cell).unwrap();
+        let load = model.cells[model.cell(&stage.load_cell).unwrap()].input_cap;
+        let geometry = line(platform, stage, 1.0);
+        let (wire_c, wire_r, late) = geometry.late(0, geometry.points() - 1, load);
+        let result = model.stage_late(driver, slew, wire_c, wire_r, late, load);
+        arrival += result.delay();
+        slew = result.load_slew;
+    }
+    arrival
+}
+
+#[test]
+fn ceff_model_bounds_opensta_on_routed_segments() {
+    let platform = platform();
+    let stages = read_stages("dmp_ceff_elmore");
+    assert!(!stages.is_empty(), "no stage rows");
+    println!("{:<22} {:>7} {:>7} {:>7} {:>6}", "segment (launch)", "OpenSTA", "bound", "ceff", "margin");
+    for segment in segments(&stages) {
+        let opensta: f64 = segment.iter().map(|s| s.cell_delay + s.wire_delay).sum();
+        let bound = split_segment(&platform, &segment, false).model;
+        let ceff = ceff_arrival(&platform, &segment);
+        println!("{:<22} {:>7.1} {:>7.1} {:>7.1} {:>6.1}", segment[0].launch, opensta, bound, ceff, ceff - opensta);
+        assert!(ceff <= bound + 1e-9, "{}: ceff {:.1} ps above bound {:.1} ps", segment[0].launch, ceff, bound);
+        assert!(ceff >= opensta, "{}: ceff {:.1} ps below OpenSTA {:.1} ps", segment[0].launch, ceff, opensta);
     }
 }

@@ -144,7 +144,7 @@ fn early_by_hand(pieces: &[(bool, f64)], horizontal: Layer, vertical: Layer) -> 
     LN_2 * (d_w + r * PIN_FF)
 }
 
-// runs of the layers case
+// runs of the layers case, whose figures by hand are those of the bound stage model
 
 fn layers_plan(run: &str, rules: &[(u32, Tables)], range: &str, slow_lib: Option<&str>) -> Value {
     let dir = scratch(&format!("wire_model_{}", run));
@@ -153,7 +153,7 @@ fn layers_plan(run: &str, rules: &[(u32, Tables)], range: &str, slow_lib: Option
         bus: unit("layers.bus"),
         rc: unit("layers_rc.tcl"),
         rules: write(&dir, "layers.rules", &rules_text(rules)),
-        extra: vec!["--layers".into(), range.into()],
+        extra: vec!["--layers".into(), range.into(), "--stage-model".into(), "bound".into()],
         ..Inputs::unit_case()
     };
     if let Some(lib) = slow_lib {
