@@ -56,11 +56,11 @@ open (see Known issues).
 
 | item | state | figure and where it comes from |
 |---|---|---|
-| CI (`bash .ci/run`, fresh clone, empty HOME) | met | passes at fe22f5b in 26 min 12 s beside a full-size busplan run on 14 threads (6 steps; 250 cargo tests passed, 16 listed; small case 15 passed with 1 listed; 4 of 4 faults caught), and at 7f32bf2 in 15 min 55 s; passed at aa494ab in 18 min 06 s beside full-size flat timing, at 5b0410d in 24 min 39 s beside a busplan run on 14 threads, and at ea42c6a in 22 min 51 s beside a detailed route (10 min 46 s at 7f7142b beside a busplan run); the small case's plan step took 250 to 300 s on one thread under that load |
-| busplan unit and integration tests | 16 listed misses | 250 passed, 16 failed at fe22f5b in CI, with tests/margins.rs, tests/wire_model.rs and tests/late_gap.rs; 222 passed, 16 failed at a4af5fe (`scripts/cargo-test.sh`; `tests/known-failures.txt`), with tests/partition_budgets.rs (52c124b, a4af5fe), whose six misses 0cbc53a and a4af5fe mended; 217 passed at ea42c6a in CI |
-| small case end to end (plan, replay, stock place, placement check, timing at both corners, netlist simulation, equivalence) | met on the small case, one listed miss | 15 passed, 0 failed at ea42c6a (CI), with 21 of 23 links closed, the 2 open ones staged and open by design (credit loop 8 > depth 7), round trip 11 < 21, 200 flops and 401 repeaters (0cbc53a); at 1f2a5c6 (hand run) 14 passed and expect/loop_reason is a listed miss, with 17 of 23 links closed, 6 open (three stretches without row room that no repeater spans within the slew target on the late pair M4 and M5, and their credit partners), root tree of 3 nodes, round trip 14 < 21, 210 flops and 477 repeaters, and OpenSTA's worst setup slack on the placed netlist 126.6 ps (42.4 ps before) |
+| CI (`bash .ci/run`, fresh clone, empty HOME) | met | passes at 992c384 in 27 min 12 s beside a full-size busplan run (6 steps; 275 cargo tests passed, 16 listed; small case 15 passed with 1 listed; 4 of 4 faults caught), at fe22f5b in 26 min 12 s beside a full-size busplan run on 14 threads (6 steps; 250 cargo tests passed, 16 listed; small case 15 passed with 1 listed; 4 of 4 faults caught), and at 7f32bf2 in 15 min 55 s; passed at aa494ab in 18 min 06 s beside full-size flat timing, at 5b0410d in 24 min 39 s beside a busplan run on 14 threads, and at ea42c6a in 22 min 51 s beside a detailed route (10 min 46 s at 7f7142b beside a busplan run); the small case's plan step took 250 to 300 s on one thread under that load |
+| busplan unit and integration tests | 16 listed misses | 275 passed, 16 failed at 992c384 in CI, with tests/stage_model.rs; 250 passed, 16 failed at fe22f5b in CI, with tests/margins.rs, tests/wire_model.rs and tests/late_gap.rs; 222 passed, 16 failed at a4af5fe (`scripts/cargo-test.sh`; `tests/known-failures.txt`), with tests/partition_budgets.rs (52c124b, a4af5fe), whose six misses 0cbc53a and a4af5fe mended; 217 passed at ea42c6a in CI |
+| small case end to end (plan, replay, stock place, placement check, timing at both corners, netlist simulation, equivalence) | met on the small case, one listed miss | 15 passed, 0 failed at ea42c6a (CI), with 21 of 23 links closed, the 2 open ones staged and open by design (credit loop 8 > depth 7), round trip 11 < 21, 200 flops and 401 repeaters (0cbc53a); at 1f2a5c6 (hand run) 14 passed and expect/loop_reason is a listed miss, with 17 of 23 links closed, 6 open (three stretches without row room that no repeater spans within the slew target on the late pair M4 and M5, and their credit partners), root tree of 3 nodes, round trip 14 < 21, 210 flops and 477 repeaters, and OpenSTA's worst setup slack on the placed netlist 126.6 ps (42.4 ps before); at 992c384 (ceff stage model, CI) 15 passed with expect/loop_reason listed, 17 of 23 links closed, 184 flops and 431 repeaters, round trip 12 < 21 |
 | planted faults (`tests/faults/table.tsv`) | met | 4 of 4 caught at ea42c6a (CI), one of them in constraints; F01 follows its line, rewritten in 5fbffb2 |
-| busplan against OpenSTA on its own segments (R6) | met on the unit and small cases | 0 optimistic segments at 99a76f5, and at bf717e0 with the late model on the largest-RC pair and its coupling share at the far end (doc/busplan.rst, Calibration) |
+| busplan against OpenSTA on its own segments (R6) | met on the unit and small cases | 0 optimistic segments at 99a76f5, and at bf717e0 with the late model on the largest-RC pair and its coupling share at the far end (doc/busplan.rst, Calibration), and at d6d1768 with the ceff stage model: unit slow 0.0 / 8.3 / 23.2 ps, views slow 0.3 / 26.6 / 64.9 ps (median 41.2 before), none optimistic; on five routed segments of 9382abb the ceff model is 25.2 to 59.9 ps above OpenSTA (runs/top/plan/model/late_gap.txt) |
 | chip bench at the pins, both arrangements | met | 34 passed, 0 failed at 314efaa (`make sim-chip`) |
 | chip bench line coverage | met | 98.9% of 565 lines at a4af5fe (`make cov-chip`, 20 runs of both arrangements passed; the RTL last changed in bef7bf4); missed: rtl/chip.sv's bank_at function (4 lines, run only at elaboration), an empty default arm in root.sv, and and the network interface's line that sets response_error, not reached in those runs |
 | staged mesh simulation, one stage on every link (R8 included) | met on RTL; run on the replayed full-size netlist | 4 passed, 0 failed at 314efaa (`make sim-mesh`); on the replayed netlist of the plan run (4c7561d) 3 passed and full_rate failed, with runs of 6 flits on two links that busplan staged past their credit loop (runs/top/plan/rebalanced) |
@@ -72,7 +72,7 @@ open (see Known issues).
 | sign-off of the masters at P | partial | every layout, timing and deck check that ran passes on all three masters (configuration 4a0e856, runs/signoff/README.md); open: clock drivers on all three, the root's gate simulation, the bank's mutant score (24 of 30 against 85%) |
 | arrangement A floorplan at the measured reach | built | R = 750 um, die 2903.5 x 2440.3 um, 31,723 rows, 89 blockages (cc48aed); link lengths 0.64 to 2.27 R, root bus 3.25 to 3.28 R (doc/floorplan.rst) |
 | top-level clock tree | built, over the planned latency and skew | buffered tree with padding from the root down (32312dc): plan run's sinks 2,744 to 2,797 ps after the `clk_func` edge with 10,502 pads, the mux output at 787 ps, so 1,957 to 2,010 ps below the mux against the SDC's 1,800 ps and a spread of 53 ps against busplan's skew allowance of 20 ps; check_clock 207 of 377 segments over plan at slow, 93 at fast (runs/top/plan/tree, doc/floorplan.rst, Clock tree); a balancing target that follows the tree's floor takes 108 ps off the latest sink in a test of the first round (doc/floorplan.rst), not yet run in a tree step |
-| busplan on the full-size floorplan | run; with the late model of f0c61d6 every link open (item 33); before it every link timed to close, 52 open for their credit loops; replayed, placed and routed | root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 59,681 repeaters since the per-corner budgets (56,404 at eb604f1); 1,995 s on 14 threads in `make top-plan` at 4c7561d (567 s at eb604f1); R10 re-timing met on all three masters (runs/top/plan/README.md, runs/top/plan/rebalanced) ; at f0c61d6 0 of 55 closed, 290 stages, 9,380 flops, 77,920 repeaters, round trip 55 >= 21, status fail, 78 min (runs/top/plan/model) |
+| busplan on the full-size floorplan | run; with the late model of f0c61d6 every link open (item 33); before it every link timed to close, 52 open for their credit loops; replayed, placed and routed | root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 59,681 repeaters since the per-corner budgets (56,404 at eb604f1); 1,995 s on 14 threads in `make top-plan` at 4c7561d (567 s at eb604f1); R10 re-timing met on all three masters (runs/top/plan/README.md, runs/top/plan/rebalanced) ; at f0c61d6 0 of 55 closed, 290 stages, 9,380 flops, 77,920 repeaters, round trip 55 >= 21, status fail, 78 min (runs/top/plan/model); at d6d1768 (ceff stage model) 49 links left open at the stage program's 1,800 s time limit, 6 planned and open for credit loops of 15 to 32, round trip 43, 1 h 53 min, not placed (runs/top/plan/model, item 36) |
 | nominal and owner's runs at full size on arrangement A | owner's routed, extracted and timed flat; nominal through the tree step | owner's (aabf8ac): 3,252 stage flops, setup -1,271 ps and hold +3.8 ps after the tree, first global route 0 overflow, detailed route 4 violations (2 shorts to VDD on M5); flat timing after routing: 54 of 55 links miss setup at the slow corner (worst -2,135.5 ps, cfg_req), 22 miss hold at the fast corner (worst -641.6 ps), walker 0 failures (runs/top/owner/README.md); nominal (1df9e4e): setup -5,116 ps after the tree (unstaged root bus), hold met (runs/top/nominal/README.md); owner's run with the buffered tree (32312dc), tree step and flat timing on placement-estimated parasitics: all 55 buses miss setup at the slow corner (worst -1,276.8 ps, cfg_rsp), none misses hold (runs/top/owner/tree) |
 | plan run routed and extracted (plan of cab64e1, flow of aabf8ac) | run, does not close | detailed route 3 violations (VDD on M5 at the owner's spot), 0 overflow; flat timing: 51 of 55 buses miss setup at the slow corner (worst -1,223.5 ps), 39 miss hold at the fast corner (worst -1,036.2 ps), against 0 to 14 ps predicted; the tree step's repair removed 1,972 buffers; final report stops on PSM-0069, no GDS or signoff DRC; nominal global route overflows by 53,504 at the root (runs/top/plan/routed/README.md) |
 | plan run at 32312dc (buffered tree, padding from the root down) | through global routing; timed flat on estimated parasitics | tree 1,957 to 2,010 ps below the mux with 10,502 pads; after the tree step 2,963 endpoints failing setup (worst host_req_ready, -666.5 ps), 502 hold buffers, hold +10.4 ps; global route 0 overflow, 4,158,500 um; detailed route stopped in its second pass (first pass 79 min, 6,195 violations); flat timing of the globally routed netlist on placement-estimated parasitics: 33 of 55 buses miss setup at the slow corner (worst -112.0 ps, cfg_rsp; first cause the clock derate on 29 of them; against the plan, the clock terms cost a median 27.5 ps and the data terms 16.4 ps more on the misses, flow/sta/terms.py), none misses hold at either corner, 22 meet both; walker 0 failures, equivalence PASS (runs/top/plan/tree) |
@@ -362,9 +362,9 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     the derate (732 against 605 ps derated on the worst; runs/top/plan/model/late_gap.txt): the
     wire delay is taken as the Elmore delay where OpenSTA finds 0.75 of it (56 ps on average),
     the repeater at its total load rather than its effective capacitance (33 ps), the worse edge
-    at every cell (25 ps) and the slew bound (15 ps). A stage model like OpenSTA's
-    dmp_ceff_elmore would bring them to about 630 to 658 ps, an estimate by substitution; it was
-    not built. The stages multiply through hold: on flit_0_0_e's 108 um segments the model's early
+    at every cell (25 ps) and the slew bound (15 ps). The ceff stage model of d6d1768,
+    built on the pattern of OpenSTA's dmp_ceff_elmore, is 25.2 to 59.9 ps above OpenSTA on the
+    same segments (item 36). The stages multiply through hold: on flit_0_0_e's 108 um segments the model's early
     delay is 173.4 ps at the fast corner, as the clock's 142.4 ps and the flop's hold need, and the
     same eight repeaters a bit cost 474.5 ps late at the slow corner, which uses up the setup
     budget (plan.json of f0c61d6). With `--layers M4-M5`, late and early on one pair, every link
@@ -381,3 +381,13 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     it samples (about 30 h). Those 57 windows hold non-stock markers in GCUT.AUX.1, M4.W.5,
     M2.A.1, V1.M2.EN.2, M5.W.5, M6.W.5 and M3.A.1, not traced (runs/top/plan/layers). The
     detailed router's own check found 3 violations on that route.
+36. With the ceff stage model (d6d1768, the default since then) busplan on arrangement A left
+    49 of 55 links open at the stage program's time limit of 1,800 s and took 1 h 53 min; the
+    six it planned are open for credit loops of 15 to 32, the root round trip is 43 against 21
+    and the reset drain 45 against 32 (runs/top/plan/model). A ceff stage costs two table
+    lookups, the pi model and three ramp crossings against one lookup, and the stage program
+    was not made faster or given more time, so the plan says nothing yet about the model's
+    effect on most links. On flit_bank_2 the stages fell from 13 to 10, and 8,200 of
+    flit_3_0_s's 13,694 repeaters are BUFx2 hold cells: the stage count is set as much by hold
+    at the fast corner, where each segment pays 142.4 ps of clock terms, as by the late model.
+    The plan was not placed or routed.

@@ -78,3 +78,27 @@ corridor detoured to 4,814 um), and flit_0_1_s with its credit pair. It took 272
 flops and 69,674 repeaters (290, 9,380 and 77,920 on M4 to M7), flit_0_0_e 5 stages and 2,952
 repeaters (6 and 3,936), a root round trip of 35 against 21 and a reset drain of 37 against 32.
 The layer pair is therefore not the main cause; the late model's excess over OpenSTA above is.
+
+## The ceff stage model at full size (d6d1768)
+
+The late stage model was then changed to a driver at the pi model's effective capacitance and a
+wire timed as the driver's ramp through one pole (doc/busplan.rst, Delay model). On the five
+routed segments of 9382abb it is 25.2 to 59.9 ps above OpenSTA, against 111.8 to 168.3 ps for the
+bound model (late_gap.txt). busplan of d6d1768 (the same binary as 992c384) was run by hand on
+arrangement A with the arguments of `make top-plan` and 14 threads, beside a CI run for its first
+27 min: 1 h 52 min 49 s, 12.3 GB peak, exit 0, status fail (report_ceff_excerpt.txt).
+
+| figure | f0c61d6 (bound) | d6d1768 (ceff) |
+|---|---|---|
+| links left open at the time limit (1,800 s) | 0 | 49 |
+| links planned | 55 | 6 |
+| flit_bank_2 stages, repeaters | 13, 8,528 | 10, 6,642 |
+| flit_3_0_s stages, repeaters | not closed | 16, 13,694 |
+| root round trip, reset drain | 55, 57 | 43, 45 (status fail) |
+
+The stage program ran out of its time budget, because a ceff stage costs two table lookups, the
+pi model and three crossings of a ramp through a pole where a bound stage costs one lookup. The
+plan was not placed. On the two flit links that were planned, the stage count fell by 3 of 13
+or less, and 8,200 of flit_3_0_s's repeaters are BUFx2 hold cells: the stages are still set by
+hold at the fast corner (the clock's 142.4 ps and the flop's hold need on every segment), not by
+the late model alone.
