@@ -235,15 +235,17 @@ fn split_segment(platform: &Platform, stages: &[Stage], print: bool) -> Split {
     total
 }
 
-/// Late arrival of a segment with one change to the model: the driver at OpenSTA's effective
-/// capacitance, the extraction's C per um, the load slew as the root sum of squares of driver
+/// Late arrival of a segment with one change to the model: the ceff stage model, the driver at
+/// OpenSTA's effective capacitance, the extraction's C per um, the load slew as the root sum of squares of driver
 /// slew and ln 9 Elmore, no coupling share at the far end, or the rise and fall paths timed
 /// apart instead of the worse edge of every cell.
 fn variant(platform: &Platform, stages: &[Stage], change: &str) -> f64 {
     if change == "edge paths" {
         return edge_path(platform, stages, true).max(edge_path(platform, stages, false));
     }
-    let model = &platform.model;
+    let mut model = platform.model.clone();
+    model.pessimism.ceff = change == "ceff";
+    let model = &model;
     let mut slew = model.clock_slew;
     let mut arrival = 0.0;
     for stage in stages {
@@ -378,24 +380,6 @@ fn late_model_bounds_opensta_on_routed_segments() {
     }
 }
 
-/// Late arrival of a segment with the ceff stage model.
-fn ceff_arrival(platform: &Platform, stages: &[Stage]) -> f64 {
-    let mut model = platform.model.clone();
-    model.pessimism.ceff = true;
-    let mut slew = model.clock_slew;
-    let mut arrival = 0.0;
-    for stage in stages {
-        let driver = model.cell(&stage.cell).unwrap();
-        let load = model.cells[model.cell(&stage.load_cell).unwrap()].input_cap;
-        let geometry = line(platform, stage, 1.0);
-        let (wire_c, wire_r, late) = geometry.late(0, geometry.points() - 1, load);
-        let result = model.stage_late(driver, slew, wire_c, wire_r, late, load);
-        arrival += result.delay();
-        slew = result.load_slew;
-    }
-    arrival
-}
-
 #[test]
 fn ceff_model_bounds_opensta_on_routed_segments() {
     let platform = platform();
@@ -405,7 +389,7 @@ fn ceff_model_bounds_opensta_on_routed_segments() {
     for segment in segments(&stages) {
         let opensta: f64 = segment.iter().map(|s| s.cell_delay + s.wire_delay).sum();
         let bound = split_segment(&platform, &segment, false).model;
-        let ceff = ceff_arrival(&platform, &segment);
+        let ceff = variant(&platform, &segment, "ceff");
         println!("{:<22} {:>7.1} {:>7.1} {:>7.1} {:>6.1}", segment[0].launch, opensta, bound, ceff, ceff - opensta);
         assert!(ceff <= bound + 1e-9, "{}: ceff {:.1} ps above bound {:.1} ps", segment[0].launch, ceff, bound);
         assert!(ceff >= opensta, "{}: ceff {:.1} ps below OpenSTA {:.1} ps", segment[0].launch, ceff, opensta);
