@@ -56,8 +56,11 @@ pub struct Arc {
 impl Arc {
     fn late(&self, slew: f64, load: f64) -> (f64, f64) {
         let delay = self.rise.lookup(slew, load).max(self.fall.lookup(slew, load));
-        let out = self.rise_slew.lookup(slew, load).max(self.fall_slew.lookup(slew, load));
-        (delay, out)
+        (delay, self.late_slew(slew, load))
+    }
+
+    fn late_slew(&self, slew: f64, load: f64) -> f64 {
+        self.rise_slew.lookup(slew, load).max(self.fall_slew.lookup(slew, load))
     }
 
     fn early(&self, slew: f64, load: f64) -> (f64, f64) {
@@ -256,6 +259,11 @@ impl CellTiming {
         self.arcs.iter().map(|a| a.late(slew, load)).fold((0.0, 0.0), |(d, s), (d1, s1)| (d.max(d1), s.max(s1)))
     }
 
+    /// Worst output slew over every arc and edge.
+    pub fn late_slew(&self, slew: f64, load: f64) -> f64 {
+        self.arcs.iter().map(|a| a.late_slew(slew, load)).fold(0.0, f64::max)
+    }
+
     /// Smallest delay and output slew over every arc and edge.
     pub fn early(&self, slew: f64, load: f64) -> (f64, f64) {
         self.arcs
@@ -375,7 +383,7 @@ impl CornerModel {
             };
         }
         let total = wire_c + load;
-        let (_, total_slew) = cell.late(input_slew, total);
+        let total_slew = cell.late_slew(input_slew, total);
         let (near, r_pi, far) = pi_model(wire_r, wire_c, elmore, load);
         let ceff = effective_capacitance(near, r_pi, far, total_slew / RAMP_SHARE).min(total);
         let (cell_delay, driver_slew) = cell.late(input_slew, ceff);
@@ -459,15 +467,16 @@ pub fn ramp_through_pole(slew: f64, tau: f64) -> (f64, f64) {
         return (0.0, slew.max(0.0));
     }
     let length = (slew / RAMP_SHARE).max(0.0);
-    let at = |p: f64| pole_crossing(length, tau, p);
+
+    // after the ramp the far end is 1 - charged exp(-(t - length) / tau), written so that a ramp
+    // far longer than the pole does not overflow
+    let charged = if length > 0.0 { -(-length / tau).exp_m1() * tau / length } else { 1.0 };
+    let at = |p: f64| pole_crossing(length, tau, charged, p);
     (at(0.5) - length / 2.0, at(0.9) - at(0.1))
 }
 
 /// Time at which a ramp of `length` through a pole of `tau` reaches the fraction `p`.
-fn pole_crossing(length: f64, tau: f64, p: f64) -> f64 {
-    // after the ramp: 1 - (tau / length) exp(-(t - length) / tau) (1 - exp(-length / tau)),
-    // written so that a ramp far longer than the pole does not overflow
-    let charged = if length > 0.0 { -(-length / tau).exp_m1() * tau / length } else { 1.0 };
+fn pole_crossing(length: f64, tau: f64, charged: f64, p: f64) -> f64 {
     if charged >= 1.0 - p {
         return length + tau * (charged / (1.0 - p)).ln();
     }
