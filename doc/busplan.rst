@@ -63,6 +63,10 @@ option                        default   meaning
                                         capacitance, wire through one pole) or ``bound``
                                         (driver at the total load, whole Elmore delay); see
                                         Delay model
+``--early-model M``           share     early stage model: ``share`` (driver at the pin load
+                                        and a sixth of the wire) or ``ceff`` (driver at a
+                                        lower bound of the effective capacitance, wire
+                                        without neighbours); see Delay model
 ``--gcell UM``                5.4       routing grid cell size (20 rows of 0.27 um)
 ``--layers LO-HI``            M4-M7     routing layers that corridors may use
 ``--track-share F``           0.6       share of a grid edge's tracks that corridors may take
@@ -481,19 +485,50 @@ choices below leaning to the slow side:
    where t_p is the time at which v reaches p. So at the same input slew a ``ceff`` stage is
    never slower than a ``bound`` stage.
 6. The ``late`` factor multiplies cell and wire delay as in ``bound``; ``ramp`` and
-   ``elmore_slew`` serve only ``bound``.
+   ``elmore_slew`` serve only ``bound`` among the late models.
 
 The slew and load limit checks take the same stage model: a driver's load limit is checked
-against its total load in both. The early (hold) model is the same for both stage models.
+against its total load in both. The early (hold) model does not depend on the late one.
 ``tcl/calibrate.tcl`` shows whether ``ceff`` stays at or above OpenSTA (see Calibration); the
 properties above hold against one pole, not against OpenSTA's own reduction of the wire.
 
-The early (hold) model takes the smaller of rise and fall at the pin load plus the
-near share of the wire capacitance, and ``early_elmore`` times the Elmore delay, which is the
-least delay of the 50% point through one pole. A uniform line driven by a step reaches 50% at
-0.38 RC, which is 0.76 of its Elmore delay RC/2, so taking the whole Elmore delay (or 0.95 of it)
-as the early wire delay would be optimistic for hold. A step of r therefore moves hold slack
-by about early x ln 2 of the Elmore step, against late x the Elmore step for setup.
+The early (hold) model takes the smaller of rise and fall at every cell, and ``early_elmore``
+times the Elmore delay as the wire delay, which is the least delay of the 50% point through one
+pole. A uniform line driven by a step reaches 50% at 0.38 RC, which is 0.76 of its Elmore delay
+RC/2, so taking the whole Elmore delay (or 0.95 of it) as the early wire delay would be
+optimistic for hold. A step of r therefore moves hold slack by about early x ln 2 of the Elmore
+step, against late x the Elmore step for setup. It has two stage models, chosen with
+``--early-model``.
+
+With ``share``, the default, the early wire is the pair of ``--layers`` with the smallest RC
+product at the capacitance of the corridor spacing. A cell is taken at the smallest input slew
+(the driver's own slew, not the slew at the load), at its pin load plus ``early_wire_share`` of
+the wire capacitance, and its delay is multiplied by ``early``.
+
+With ``ceff`` every term is a lower bound of what OpenSTA finds on a routed wire:
+
+1. The early wire of each direction takes the least resistance of the direction's layers in
+   ``--layers`` and their least isolated capacitance, the ground capacitance of the rules at the
+   widest spacing of a table, the least over its contexts. The bit of a bus that sets hold is
+   usually one that runs with one neighbour or none (an edge bit, or a bit that the router moved
+   apart), so the capacitance of the corridor spacing is not a lower bound for it.
+2. A pin load is the smallest of ``capacitance``, ``rise_capacitance``, ``fall_capacitance``
+   and the low ends of ``rise_capacitance_range`` and ``fall_capacitance_range``, as OpenSTA
+   takes it for minimum delays (2.01 fF against 2.60 fF at a BUFx24 input at the fast corner).
+3. The span's pi model is found as for the late ``ceff`` model. The driver's slew at the near
+   capacitance C1 gives its shortest ramp T_1, and the effective capacitance is the charge that
+   this ramp delivers through the pi model by its 50% point,
+   C_eff = C1 + C2 (1 - (2 tau_pi / T_1) (1 - exp(-T_1 / (2 tau_pi)))), at least C1.
+4. The cell's delay and output slew are the least over its arcs and edges at C_eff. Where a
+   table falls as the input slew grows, the least over every slew from the one given up to the
+   pin's max_transition is taken, at the tables' bends. The delay takes no factor, because the
+   lookup is OpenSTA's own (the same tables, interpolated and extrapolated alike).
+5. The slew at the load is the larger of the driver's slew and ln 9 times the Elmore delay. A
+   pole delays every monotone input so that its 10-90% time is at least ln 9 of its time
+   constant, and OpenSTA never reports a load slew under the driver's.
+6. A flop's hold time is the largest over every data slew from the early slew up to the pin's
+   max_transition, because the hold tables of ASAP7's flops rise again with the data slew in
+   places.
 
 =====================  =======  ==============================================================
 parameter              default  meaning
@@ -503,13 +538,16 @@ elmore_slew            ln 9     factor on the Elmore delay in that slew
 late                   1.0      factor on every late cell and wire delay
 early_wire_share       1/6      share of the wire capacitance an early driver sees
 early_elmore           ln 2     share of the Elmore delay taken as early wire delay
-early                  0.9      factor on every early cell delay
+early                  0.9      factor on every early cell delay of ``share``
 =====================  =======  ==============================================================
 
-The early model takes each cell at the smallest of its input pin capacitances. The factor on
+The ``share`` model takes each cell at the smallest of its input pin capacitances. Its factor on
 early cell delay is needed because NLDM delay can fall as the input slew grows (a large inverter
 into a small load), so the smallest input slew does not bound the early delay. It was raised
-from 1.0 when the calibration found one hold segment 4.2 ps optimistic.
+from 1.0 when the calibration found one hold segment 4.2 ps optimistic. The ``share`` model is a
+lower bound on a routed bit only while the early pair's low resistance makes up for a
+capacitance that the bit may not have (see Calibration), so none of its other terms can be
+tightened on their own.
 
 The model must never be more optimistic than OpenSTA on the same segment. The unit tests check
 the slew and delay bounds against a simulated pole, and Calibration below compares the model
@@ -1005,10 +1043,11 @@ plan (status ``kept``) when
 
 * the options that shape a plan (``--gcell``, ``--layers``, ``--track-share``, ``--row-share``,
   ``--skew``, ``--setup-margin``, ``--hold-margin``, ``--detour``, ``--stage-model``,
-  ``--degree``, ``--dont-use``, ``--slew-margin``, ``--cap-margin``, ``--max-wire-length``) are
-  the same, where an earlier plan whose ``options`` lack ``setup_margin_ps``, ``hold_margin_ps``
-  or ``detour`` counts as made with their defaults (0, 0 and 1), and one that lacks
-  ``stage_model`` as made with ``bound``, the only stage model before the option,
+  ``--early-model``, ``--degree``, ``--dont-use``, ``--slew-margin``, ``--cap-margin``,
+  ``--max-wire-length``) are the same, where an earlier plan whose ``options`` lack
+  ``setup_margin_ps``, ``hold_margin_ps`` or ``detour`` counts as made with their defaults (0, 0
+  and 1), one that lacks ``stage_model`` as made with ``bound``, the only stage model before the
+  option, and one that lacks ``early_model`` as made with ``share``,
 * every bus of the group is closed or kept in the earlier plan with the same signature (class,
   width, endpoint instances, pins with their transformed positions, port budgets and the
   partition's uncertainty, loop_base and depth, every mode's period, uncertainty and derates, and

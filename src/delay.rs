@@ -9,20 +9,21 @@ pub struct Pessimism {
     pub elmore_slew: f64,
     /// factor on every late wire and cell delay
     pub late: f64,
-    /// share of the wire capacitance an early driver is taken to see; the near capacitance of
-    /// the pi model of a uniform line is one sixth of the line, and OpenSTA's effective
-    /// capacitance never falls below it
+    /// share of the wire capacitance an early driver of the share model is taken to see
     pub early_wire_share: f64,
     /// share of the Elmore delay taken as the early wire delay; a single pole driven by any
     /// ramp delays its 50% point by at least ln 2 of its time constant, as OpenSTA's load
     /// delay does on the same Elmore value
     pub early_elmore: f64,
-    /// factor on every early cell delay; NLDM delay can fall as the input slew grows (a large
-    /// inverter into a small load), so the smallest input slew does not bound it
+    /// factor on every early cell delay of the share model, which takes the smallest input
+    /// slew even where NLDM delay falls as the slew grows (a large inverter into a small load)
     pub early: f64,
     /// late stage at an effective capacitance through one pole, or at the total load with the
     /// whole Elmore delay
     pub ceff: bool,
+    /// early stage at a lower bound of the effective capacitance with the load slew through one
+    /// pole, or at the pin load and a share of the wire with the driver's slew
+    pub early_ceff: bool,
 }
 
 impl Default for Pessimism {
@@ -31,7 +32,16 @@ impl Default for Pessimism {
     // OpenSTA finds on the same Elmore delay. Driver delay is taken at the total load, never
     // at the smaller effective capacitance.
     fn default() -> Pessimism {
-        Pessimism { ramp: 1.0, elmore_slew: 9f64.ln(), late: 1.0, early_wire_share: 1.0 / 6.0, early_elmore: std::f64::consts::LN_2, early: 0.9, ceff: true }
+        Pessimism {
+            ramp: 1.0,
+            elmore_slew: 9f64.ln(),
+            late: 1.0,
+            early_wire_share: 1.0 / 6.0,
+            early_elmore: std::f64::consts::LN_2,
+            early: 0.9,
+            ceff: true,
+            early_ceff: false,
+        }
     }
 }
 
@@ -51,9 +61,18 @@ pub struct Arc {
     pub fall: Table,
     pub rise_slew: Table,
     pub fall_slew: Table,
+    /// whether rise, fall, rise_slew and fall_slew each rise or stay level as the input slew
+    /// grows, at every load
+    pub slew_monotone: [bool; 4],
 }
 
 impl Arc {
+    pub fn new(rise: Table, fall: Table, rise_slew: Table, fall_slew: Table) -> Arc {
+        let monotone = |t: &Table| t.values.windows(2).all(|rows| rows[0].iter().zip(&rows[1]).all(|(a, b)| b >= a));
+        let slew_monotone = [monotone(&rise), monotone(&fall), monotone(&rise_slew), monotone(&fall_slew)];
+        Arc { rise, fall, rise_slew, fall_slew, slew_monotone }
+    }
+
     fn late(&self, slew: f64, load: f64) -> (f64, f64) {
         let delay = self.rise.lookup(slew, load).max(self.fall.lookup(slew, load));
         (delay, self.late_slew(slew, load))
@@ -68,6 +87,22 @@ impl Arc {
         let out = self.rise_slew.lookup(slew, load).min(self.fall_slew.lookup(slew, load));
         (delay.max(0.0), out.max(0.0))
     }
+
+    /// The least of `early` over input slews from `slew` up to `high`.
+    fn early_over(&self, slew: f64, high: f64, load: f64) -> (f64, f64) {
+        let least = |table: &Table, monotone: bool| if monotone || slew >= high { table.lookup(slew, load) } else { least_over(table, slew, high, load) };
+        let [rise, fall, rise_slew, fall_slew] = self.slew_monotone;
+        let delay = least(&self.rise, rise).min(least(&self.fall, fall));
+        let out = least(&self.rise_slew, rise_slew).min(least(&self.fall_slew, fall_slew));
+        (delay.max(0.0), out.max(0.0))
+    }
+}
+
+/// Least value of a table at `y` over x from `low` to `high`, which lies at a bend (a table
+/// index) or at an end, because lookup is linear in x between bends.
+fn least_over(table: &Table, low: f64, high: f64, y: f64) -> f64 {
+    let ends = table.lookup(low, y).min(table.lookup(high, y));
+    table.x.iter().filter(|&&x| x > low && x < high).map(|&x| table.lookup(x, y)).fold(ends, f64::min)
 }
 
 /// Timing view of one cell at one corner.
@@ -81,6 +116,8 @@ pub struct CellTiming {
     pub input_cap: f64,
     /// smallest one, which the early (hold) model takes
     pub input_cap_min: f64,
+    /// smallest one with the capacitance ranges, which the ceff early model takes
+    pub input_cap_least: f64,
     /// one arc per data input, or clock to output for a flop
     pub arcs: Vec<Arc>,
     pub setup: Vec<Table>,
@@ -98,12 +135,12 @@ impl CellTiming {
             let pin = cell.pin(out).ok_or_else(|| missing(out))?;
             let arc = pin.arc(from, kind).ok_or_else(|| missing(&format!("arc {} to {}", from, out)))?;
             let table = |t: &Option<Table>, what: &str| t.clone().ok_or_else(|| missing(what));
-            Ok(Arc {
-                rise: table(&arc.cell_rise, "cell_rise")?,
-                fall: table(&arc.cell_fall, "cell_fall")?,
-                rise_slew: table(&arc.rise_transition, "rise_transition")?,
-                fall_slew: table(&arc.fall_transition, "fall_transition")?,
-            })
+            Ok(Arc::new(
+                table(&arc.cell_rise, "cell_rise")?,
+                table(&arc.cell_fall, "cell_fall")?,
+                table(&arc.rise_transition, "rise_transition")?,
+                table(&arc.fall_transition, "fall_transition")?,
+            ))
         };
         let cap = |pin: &str| cell.pin(pin).map(|p| p.capacitance).ok_or_else(|| missing(pin));
         let inputs: Vec<&str> = match &cell.class {
@@ -114,6 +151,8 @@ impl CellTiming {
         };
         let input_cap_min = inputs.iter().filter_map(|p| cell.pin(p)).map(|p| p.min_capacitance).fold(f64::INFINITY, f64::min);
         let input_cap_min = if input_cap_min.is_finite() { input_cap_min } else { 0.0 };
+        let input_cap_least = inputs.iter().filter_map(|p| cell.pin(p)).map(|p| p.least_capacitance).fold(f64::INFINITY, f64::min);
+        let input_cap_least = if input_cap_least.is_finite() { input_cap_least } else { 0.0 };
         let max_transition = cell.pins.iter().filter_map(|p| p.max_transition).fold(f64::INFINITY, f64::min);
         let max_capacitance = cell
             .pins
@@ -149,7 +188,20 @@ impl CellTiming {
             }
             CellClass::Other => return Err(Error::input(format!("cell {} is not a buffer, inverter, OR or flop", cell.name))),
         };
-        Ok(CellTiming { name: cell.name.clone(), role, inverting: cell.class.inverts(), area: cell.area, input_cap, arcs, setup, hold, max_transition, max_capacitance, input_cap_min })
+        Ok(CellTiming {
+            name: cell.name.clone(),
+            role,
+            inverting: cell.class.inverts(),
+            area: cell.area,
+            input_cap,
+            arcs,
+            setup,
+            hold,
+            max_transition,
+            max_capacitance,
+            input_cap_min,
+            input_cap_least,
+        })
     }
 
     /// Timing view of a partition output port from the partition's Liberty abstract: its
@@ -170,12 +222,12 @@ impl CellTiming {
             let before = arcs.len();
             for arc in pin.arcs.iter().filter(|a| a.kind == ArcKind::RisingEdge) {
                 let table = |t: &Option<Table>, what: &str| t.clone().ok_or_else(|| missing(what));
-                arcs.push(Arc {
-                    rise: table(&arc.cell_rise, "cell_rise")?,
-                    fall: table(&arc.cell_fall, "cell_fall")?,
-                    rise_slew: table(&arc.rise_transition, "rise_transition")?,
-                    fall_slew: table(&arc.fall_transition, "fall_transition")?,
-                });
+                arcs.push(Arc::new(
+                    table(&arc.cell_rise, "cell_rise")?,
+                    table(&arc.cell_fall, "cell_fall")?,
+                    table(&arc.rise_transition, "rise_transition")?,
+                    table(&arc.fall_transition, "fall_transition")?,
+                ));
             }
             // a bit that no register drives inside the partition has no arc and no timing
             if arcs.len() == before {
@@ -194,6 +246,7 @@ impl CellTiming {
             area: 0.0,
             input_cap: 0.0,
             input_cap_min: 0.0,
+            input_cap_least: 0.0,
             arcs,
             setup: vec![],
             hold: vec![],
@@ -272,6 +325,22 @@ impl CellTiming {
             .fold((f64::INFINITY, f64::INFINITY), |(d, s), (d1, s1)| (d.min(d1), s.min(s1)))
     }
 
+    /// Smallest delay and output slew over every arc and edge for any input slew from `slew`
+    /// up to the max_transition (or the tables' last slew where there is none).
+    pub fn early_over(&self, slew: f64, load: f64) -> (f64, f64) {
+        self.arcs
+            .iter()
+            .map(|a| a.early_over(slew, self.slew_ceiling(a), load))
+            .fold((f64::INFINITY, f64::INFINITY), |(d, s), (d1, s1)| (d.min(d1), s.min(s1)))
+    }
+
+    fn slew_ceiling(&self, arc: &Arc) -> f64 {
+        if self.max_transition.is_finite() {
+            return self.max_transition;
+        }
+        [&arc.rise, &arc.fall, &arc.rise_slew, &arc.fall_slew].iter().filter_map(|t| t.x.last().copied()).fold(0.0, f64::max)
+    }
+
     /// Input slews at which the delay tables bend, within [0, high], with both ends. Table
     /// lookup is linear in slew between them, so a delay's least and largest value over the
     /// range lie at these points.
@@ -298,6 +367,14 @@ impl CellTiming {
 
     pub fn hold_time(&self, data_slew: f64, clock_slew: f64) -> f64 {
         self.hold.iter().map(|t| t.lookup(data_slew, clock_slew)).fold(f64::NEG_INFINITY, f64::max)
+    }
+
+    /// The largest hold time for any data slew from `data_slew` up to the max_transition, at a
+    /// bend of the tables or at an end.
+    pub fn hold_time_over(&self, data_slew: f64, clock_slew: f64) -> f64 {
+        let high = if self.max_transition.is_finite() { self.max_transition } else { self.hold.iter().filter_map(|t| t.x.last().copied()).fold(data_slew, f64::max) };
+        let bends: Vec<f64> = self.hold.iter().flat_map(|t| t.x.iter().copied()).filter(|&x| x > data_slew && x < high).collect();
+        std::iter::once(data_slew).chain(bends).chain(std::iter::once(high.max(data_slew))).map(|x| self.hold_time(x, clock_slew)).fold(f64::NEG_INFINITY, f64::max)
     }
 }
 
@@ -359,7 +436,11 @@ impl CornerModel {
         let mut cells = Vec::new();
         for n in names {
             let cell = library.cell(n).ok_or_else(|| Error::input(format!("corner {}: no cell {}", name, n)))?;
-            cells.push(CellTiming::from_lib(cell)?);
+            let mut timing = CellTiming::from_lib(cell)?;
+            if pessimism.early_ceff {
+                timing.input_cap_min = timing.input_cap_least;
+            }
+            cells.push(timing);
         }
         Ok(CornerModel { name: name.to_string(), cells, clock_slew, pessimism })
     }
@@ -393,11 +474,34 @@ impl CornerModel {
         StageLate { cell_delay: cell_delay * p.late, wire_delay: wire_delay * p.late, driver_slew, load_slew }
     }
 
-    /// Lower bound of a stage for hold: the driver into its pin load and the near share of the
-    /// wire, plus the early share of the wire's Elmore delay. The slew is the driver's.
-    pub fn stage_early(&self, driver: usize, input_slew: f64, wire_c: f64, elmore: f64, load: f64) -> (f64, f64) {
-        let (delay, slew) = self.cells[driver].early(input_slew, load + self.pessimism.early_wire_share * wire_c);
-        (delay * self.pessimism.early + self.pessimism.early_elmore * elmore, slew)
+    /// Lower bound of a stage for hold from the driver's input slew, through `wire_c` fF and
+    /// `wire_r` kOhm of wire with distributed Elmore delay `elmore` (ps, load included), into
+    /// `load` fF, and a lower bound of the slew that it leaves at the load.
+    pub fn stage_early(&self, driver: usize, input_slew: f64, wire_c: f64, wire_r: f64, elmore: f64, load: f64) -> (f64, f64) {
+        let p = self.pessimism;
+        let cell = &self.cells[driver];
+        if !p.early_ceff {
+            let (delay, slew) = cell.early(input_slew, load + p.early_wire_share * wire_c);
+            return (delay * p.early + p.early_elmore * elmore, slew);
+        }
+
+        // the charge that the driver's shortest ramp, at the near capacitance, delivers by its
+        // 50% point
+        let (near, r_pi, far) = pi_model(wire_r, wire_c, elmore, load);
+        let near_slew = cell.early_over(input_slew, near).1;
+        let ceff = effective_capacitance(near, r_pi, far, near_slew / RAMP_SHARE / 2.0).min(near + far);
+        let (delay, driver_slew) = cell.early_over(input_slew, ceff);
+        (delay + p.early_elmore * elmore, driver_slew.max(p.elmore_slew * elmore))
+    }
+
+    /// Hold time of `flop` for data arriving at a slew of at least `data_slew`.
+    pub fn hold_bound(&self, flop: usize, data_slew: f64) -> f64 {
+        let cell = &self.cells[flop];
+        if self.pessimism.early_ceff {
+            cell.hold_time_over(data_slew, self.clock_slew)
+        } else {
+            cell.hold_time(data_slew, self.clock_slew)
+        }
     }
 
     /// Late delay of a straight buffered wire of `length` um from a flop through `count` evenly
@@ -604,19 +708,27 @@ pub(crate) mod tests {
                 out[i][j] = 10.0 + 2.0 * k * l + 0.2 * s;
             }
         }
-        let arc = Arc {
-            rise: table(&slews, &loads, &delay),
-            fall: table(&slews, &loads, &delay),
-            rise_slew: table(&slews, &loads, &out),
-            fall_slew: table(&slews, &loads, &out),
-        };
+        let arc = Arc::new(table(&slews, &loads, &delay), table(&slews, &loads, &delay), table(&slews, &loads, &out), table(&slews, &loads, &out));
         let constraint = table(&slews, &slews, &[[10.0, 8.0, 2.0], [14.0, 12.0, 6.0], [40.0, 38.0, 32.0]]);
         let (setup, hold) = if role == Role::Flop {
             (vec![constraint.clone()], vec![table(&slews, &slews, &[[-5.0, -3.0, 5.0], [-8.0, -5.0, 3.0], [-20.0, -15.0, -5.0]])])
         } else {
             (vec![], vec![])
         };
-        CellTiming { name: name.into(), role, inverting, area: 0.3, input_cap: cap, input_cap_min: cap, arcs: vec![arc], setup, hold, max_transition: 320.0, max_capacitance: f64::INFINITY }
+        CellTiming {
+            name: name.into(),
+            role,
+            inverting,
+            area: 0.3,
+            input_cap: cap,
+            input_cap_min: cap,
+            input_cap_least: cap,
+            arcs: vec![arc],
+            setup,
+            hold,
+            max_transition: 320.0,
+            max_capacitance: f64::INFINITY,
+        }
     }
 
     pub fn test_corner() -> CornerModel {
@@ -731,6 +843,7 @@ pub(crate) mod tests {
             direction,
             capacitance: 0.6,
             min_capacitance: 0.6,
+            least_capacitance: 0.6,
             max_capacitance: None,
             max_transition: Some(320.0),
             function: None,
@@ -784,6 +897,7 @@ pub(crate) mod tests {
             direction,
             capacitance: 1.0,
             min_capacitance: 1.0,
+            least_capacitance: 1.0,
             max_capacitance: None,
             max_transition: Some(320.0),
             function: None,
@@ -894,5 +1008,68 @@ mod stage_model {
             let bound = corner.stage_late(1, 40.0, c, r, elmore, load);
             assert!(ceff.cell_delay <= bound.cell_delay + 1e-9 && ceff.wire_delay <= bound.wire_delay + 1e-9 && ceff.load_slew <= bound.load_slew + 1e-9, "{:?} {:?}", ceff, bound);
         }
+    }
+
+    // delay falls from 30 ps at 5 ps of input slew to 20 ps at 320 ps, at every load
+    fn falling_arc() -> Arc {
+        let slews = [5.0, 40.0, 320.0];
+        let loads = [0.72, 5.76, 46.08];
+        let delay = tests::table(&slews, &loads, &[[30.0, 32.0, 40.0], [26.0, 28.0, 36.0], [20.0, 22.0, 30.0]]);
+        let out = tests::table(&slews, &loads, &[[10.0, 12.0, 20.0], [12.0, 14.0, 22.0], [16.0, 18.0, 26.0]]);
+        Arc::new(delay.clone(), delay, out.clone(), out)
+    }
+
+    #[test]
+    fn early_lookup_takes_the_least_over_the_slews_where_a_table_falls() {
+        let mut cell = tests::test_cell("INV", Role::Inverter, true, 8.0, 1.3, 1.4);
+        assert_eq!(cell.arcs[0].slew_monotone, [true; 4]);
+        assert_eq!(cell.early_over(40.0, 5.76), cell.early(40.0, 5.76));
+
+        cell.arcs[0] = falling_arc();
+        assert_eq!(cell.arcs[0].slew_monotone, [false, false, true, true]);
+        assert_eq!(cell.early(40.0, 5.76).0, 28.0);
+        let (delay, slew) = cell.early_over(40.0, 5.76);
+        assert!((delay - 22.0).abs() < 1e-9 && (slew - 14.0).abs() < 1e-9, "{} {}", delay, slew);
+
+        // up to the max_transition only
+        cell.max_transition = 100.0;
+        let delay = cell.early_over(40.0, 5.76).0;
+        assert!((delay - (28.0 - 6.0 * 60.0 / 280.0)).abs() < 1e-9, "{}", delay);
+    }
+
+    #[test]
+    fn ceff_early_stage_sees_between_the_near_and_the_total_load() {
+        let mut corner = tests::test_corner();
+        corner.pessimism.early_ceff = true;
+        let cell = &corner.cells[1];
+
+        // no wire: the pin load, no wire delay and the driver's slew
+        assert_eq!(corner.stage_early(1, 40.0, 0.0, 0.0, 0.0, 0.9), cell.early(40.0, 0.9));
+
+        for (c, r, load) in [(5.0, 0.1, 0.9), (30.0, 2.5, 0.9), (60.0, 6.0, 0.6), (4.0, 2.5, 8.3)] {
+            let elmore = r * (c / 2.0 + load);
+            let (delay, slew) = corner.stage_early(1, 40.0, c, r, elmore, load);
+            let cell_delay = delay - std::f64::consts::LN_2 * elmore;
+            let (near, _, _) = pi_model(r, c, elmore, load);
+            assert!(cell_delay >= cell.early(40.0, near).0 - 1e-9 && cell_delay <= cell.early(40.0, c + load).0 + 1e-9, "{} fF: {}", c, cell_delay);
+            assert!(slew >= 9f64.ln() * elmore - 1e-9 && slew >= cell.early(40.0, near).1 - 1e-9, "{} fF: {}", c, slew);
+        }
+    }
+
+    #[test]
+    fn ceff_hold_takes_the_largest_over_the_data_slews() {
+        let mut corner = tests::test_corner();
+        let flop = &mut corner.cells[0];
+        // the test flop's hold falls as the data slew grows
+        assert_eq!(flop.hold_time_over(40.0, 5.0), flop.hold_time(40.0, 5.0));
+        flop.hold = vec![tests::table(&[5.0, 40.0, 320.0], &[5.0, 40.0, 320.0], &[[-5.0, -3.0, 5.0], [2.0, 4.0, 8.0], [-20.0, -15.0, -5.0]])];
+        assert_eq!(flop.hold_time(5.0, 5.0), -5.0);
+        assert_eq!(flop.hold_time_over(5.0, 5.0), 2.0);
+
+        // at the corner's clock slew of 20 ps
+        let (share, ceff) = (-5.0 + 2.0 * 15.0 / 35.0, 2.0 + 2.0 * 15.0 / 35.0);
+        assert!((corner.hold_bound(0, 5.0) - share).abs() < 1e-9);
+        corner.pessimism.early_ceff = true;
+        assert!((corner.hold_bound(0, 5.0) - ceff).abs() < 1e-9);
     }
 }

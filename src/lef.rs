@@ -185,6 +185,7 @@ impl Lef {
             capacitance_rc: [0.0; 2],
             capacitance: [0.0; 2],
             coupling: [0.0; 2],
+            capacitance_isolated: [0.0; 2],
             has_rc: false,
         });
         Ok(())

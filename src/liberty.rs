@@ -571,6 +571,16 @@ fn read_pin(file: &str, pin: &Group, name: &str, templates: &HashMap<String, Tem
     let capacitance = given.iter().fold(0.0f64, |a, b| a.max(*b)) * units.capacitance;
     let min_capacitance = given.iter().copied().fold(f64::INFINITY, f64::min);
     let min_capacitance = if min_capacitance.is_finite() { min_capacitance * units.capacitance } else { 0.0 };
+    let mut least_capacitance = min_capacitance;
+    for range in ["rise_capacitance_range", "fall_capacitance_range"] {
+        if let Some(args) = pin.complex(range) {
+            let values = numbers(file, item_line(pin, range), &args.join(","))?;
+            if values.len() != 2 {
+                return Err(Error::at(file, item_line(pin, range), format!("{} needs two numbers", range)));
+            }
+            least_capacitance = least_capacitance.min(values[0] * units.capacitance);
+        }
+    }
     let mut arcs = Vec::new();
     for timing in pin.groups("timing") {
         let kind = match timing.simple("timing_type").unwrap_or("combinational") {
@@ -616,6 +626,7 @@ fn read_pin(file: &str, pin: &Group, name: &str, templates: &HashMap<String, Tem
         direction,
         capacitance,
         min_capacitance,
+        least_capacitance,
         max_capacitance: number("max_capacitance")?.map(|c| c * units.capacitance),
         max_transition: number("max_transition")?.map(|t| t * units.time),
         function: pin.simple("function").map(|f| f.to_string()),
@@ -721,6 +732,25 @@ library (tiny) {
         assert_eq!(lib.cell("DFFASRHQNx1").unwrap().class, CellClass::Other);
         assert!(lib.cell("BUFx1p5").unwrap().dont_use);
         assert!(!lib.cell("BUFx2").unwrap().dont_use);
+    }
+
+    #[test]
+    fn least_capacitance_takes_the_low_end_of_the_ranges() {
+        let pin = lib_pin_a(&library());
+        assert_eq!((pin.min_capacitance, pin.least_capacitance), (0.5, 0.5));
+        let ranged = "rise_capacitance : 0.6; rise_capacitance_range (0.45, 0.6); fall_capacitance_range (0.48, 0.55); }";
+        let text = LIB.replacen("rise_capacitance : 0.6; }", ranged, 1);
+        let mut lib = Library::default();
+        read_str_into(&mut lib, "tiny.lib", &text, &[]).unwrap();
+        let pin = lib_pin_a(&lib);
+        assert_eq!((pin.capacitance, pin.min_capacitance, pin.least_capacitance), (0.6, 0.5, 0.45));
+        let text = LIB.replacen("rise_capacitance : 0.6; }", "rise_capacitance_range (0.45); }", 1);
+        let e = read_str_into(&mut Library::default(), "tiny.lib", &text, &[]).unwrap_err();
+        assert!(e.message.contains("rise_capacitance_range needs two numbers"), "{}", e);
+    }
+
+    fn lib_pin_a(lib: &Library) -> LibPin {
+        lib.cell("BUFx2").unwrap().pin("A").unwrap().clone()
     }
 
     #[test]

@@ -6,7 +6,7 @@ const USAGE: &str = "usage:
                --sdc MODE=FILE... --partition-sdc MASTER=FILE... --rc FILE --rules FILE
                --bus FILE [--previous FILE] [--degree N] [--skew PS]
                [--setup-margin PS] [--hold-margin PS] [--detour F]
-               [--stage-model ceff|bound]
+               [--stage-model ceff|bound] [--early-model ceff|share]
                [--gcell UM] [--layers LO-HI] [--track-share F] [--row-share F]
                [--dont-use GLOB...] [--threads N] [--time-limit S]
                [--slew-margin PCT] [--cap-margin PCT] [--max-wire-length UM]
@@ -86,6 +86,12 @@ fn plan(args: &[String]) -> Result<()> {
                 options.stage_model = single()?;
                 if !matches!(options.stage_model.as_str(), "ceff" | "bound") {
                     return Err(Error::usage("--stage-model must be ceff or bound"));
+                }
+            }
+            "--early-model" => {
+                options.early_model = single()?;
+                if !matches!(options.early_model.as_str(), "ceff" | "share") {
+                    return Err(Error::usage("--early-model must be ceff or share"));
                 }
             }
             "--gcell" => options.gcell_um = number(&option, &single()?)?,

@@ -127,6 +127,9 @@ pub struct Layer {
     /// share of `capacitance` that couples to both neighbours at corridor spacing, from the
     /// rules table that sets the correction
     pub coupling: [f64; 2],
+    /// fF/um per corner of a wire without neighbours, the least ground capacitance over the
+    /// rules' contexts at their widest spacing, for hold
+    pub capacitance_isolated: [f64; 2],
     pub has_rc: bool,
 }
 
@@ -308,6 +311,9 @@ pub struct LibPin {
     pub capacitance: f64,
     /// fF, the smaller of them, for hold
     pub min_capacitance: f64,
+    /// fF, the smaller still of min_capacitance and the low ends of rise_capacitance_range and
+    /// fall_capacitance_range, which OpenSTA takes for minimum delays
+    pub least_capacitance: f64,
     pub max_capacitance: Option<f64>,
     pub max_transition: Option<f64>,
     pub function: Option<String>,
@@ -759,6 +765,9 @@ pub struct Options {
     /// late stage model, "ceff" or "bound"
     #[serde(default = "default_stage_model")]
     pub stage_model: String,
+    /// early stage model, "ceff" or "share"
+    #[serde(default = "default_early_model")]
+    pub early_model: String,
     pub gcell_um: f64,
     pub layer_low: String,
     pub layer_high: String,
@@ -795,6 +804,10 @@ pub struct Options {
 
 fn default_detour() -> f64 {
     1.0
+}
+
+fn default_early_model() -> String {
+    "share".into()
 }
 
 fn default_stage_model() -> String {
@@ -840,6 +853,7 @@ impl Default for Options {
             hold_margin_ps: 0.0,
             detour: default_detour(),
             stage_model: default_stage_model(),
+            early_model: default_early_model(),
             gcell_um: 5.4,
             layer_low: "M4".into(),
             layer_high: "M7".into(),

@@ -154,7 +154,8 @@ struct Ctx<'a> {
     slow: CornerModel,
     fast: CornerModel,
     /// horizontal and vertical wire of the late (setup) model, on the layers of --layers with
-    /// the largest RC product, and of the early (hold) model, on those with the smallest
+    /// the largest RC product, and of the early (hold) model, on those with the smallest (share)
+    /// or at the least resistance and isolated capacitance of the direction (ceff)
     late: [Wire; 2],
     early: [Wire; 2],
     /// the early pair, which the guides name
@@ -257,6 +258,7 @@ impl<'a> Ctx<'a> {
         let names: Vec<&str> = cells.info.iter().map(|c| c.name.as_str()).collect();
         let mut pessimism = settings.pessimism;
         pessimism.ceff = inputs.options.stage_model != "bound";
+        pessimism.early_ceff = inputs.options.early_model != "share";
         let mut slow = CornerModel::build("slow", inputs.library(Corner::Slow), &names, settings.clock_slew[0], pessimism)?;
         let mut fast = CornerModel::build("fast", inputs.library(Corner::Fast), &names, settings.clock_slew[1], pessimism)?;
         // room is counted in row sites, so a cell takes its LEF area
@@ -290,7 +292,20 @@ impl<'a> Ctx<'a> {
         let wire = |l: &crate::model::Layer| Wire { r: l.resistance[0], c: l.capacitance[0], k: l.coupling[0] };
         let (late_pair, early_pair) = (pair(true)?, pair(false)?);
         let late = late_pair.map(wire);
-        let early = early_pair.map(wire);
+        // The bit that sets hold may run with no neighbour and on any layer of the range, so the
+        // ceff early model takes each direction's least resistance and least isolated capacitance.
+        let least = |dir: crate::model::Direction| {
+            let of_dir = || layers.iter().filter(move |l| l.direction == dir);
+            Wire::uncoupled(
+                of_dir().map(|l| l.resistance[0]).fold(f64::INFINITY, f64::min),
+                of_dir().map(|l| l.capacitance_isolated[0]).fold(f64::INFINITY, f64::min),
+            )
+        };
+        let early = if pessimism.early_ceff {
+            [least(crate::model::Direction::Horizontal), least(crate::model::Direction::Vertical)]
+        } else {
+            early_pair.map(wire)
+        };
         let layer_names = early_pair.map(|l| l.name.clone());
 
         let sites = Sites::build(&inputs.design, &inputs.technology)?;
@@ -421,12 +436,13 @@ impl<'a> Ctx<'a> {
                             let slow_pins: Vec<_> = pins.iter().filter_map(|p| slow_cell.pin(p)).collect();
                             let fast_pins_of: Vec<_> = fast_pins.iter().filter_map(|p| fast_cell.pin(p)).collect();
                             let cap = slow_pins.iter().map(|p| p.capacitance).fold(0.0, f64::max);
-                            let fast_cap = fast_pins_of.iter().map(|p| p.min_capacitance).fold(f64::INFINITY, f64::min);
+                            let least = |p: &&crate::model::LibPin| if self.fast.pessimism.early_ceff { p.least_capacitance } else { p.min_capacitance };
+                            let fast_cap = fast_pins_of.iter().map(least).fold(f64::INFINITY, f64::min);
                             let max_transition = slow_pins.iter().map(|p| p.max_transition.unwrap_or(stand_in_transition)).fold(f64::INFINITY, f64::min);
                             let setup = CellTiming::port_constraint(slow_cell, &endpoint.port, &pins, crate::model::ArcKind::SetupRising)?;
                             let slow_hold = CellTiming::port_constraint(slow_cell, &endpoint.port, &pins, crate::model::ArcKind::HoldRising)?;
                             let hold = CellTiming::port_constraint(fast_cell, &endpoint.port, &fast_pins, crate::model::ArcKind::HoldRising)?;
-                            let slow_min_cap = slow_pins.iter().map(|p| p.min_capacitance).fold(f64::INFINITY, f64::min);
+                            let slow_min_cap = slow_pins.iter().map(least).fold(f64::INFINITY, f64::min);
                             let insertion = [CellTiming::view_insertion(slow_cell), CellTiming::view_insertion(fast_cell)];
                             let figures = ViewFigures {
                                 late: delay::derated_setup(setup, insertion[0], bounds[0][0], early, late),
@@ -2585,12 +2601,15 @@ fn restore(b: &mut Builder, wirings: &[Wiring], fanouts: &BTreeMap<String, (Poin
     let current = serde_json::to_value(&inputs.options).unwrap_or_default();
     let defaults = serde_json::to_value(crate::model::Options::default()).unwrap_or_default();
     let bound = serde_json::Value::from("bound");
-    for key in ["gcell_um", "layer_low", "layer_high", "track_share", "row_share", "skew_ps", "setup_margin_ps", "hold_margin_ps", "detour", "stage_model", "degree", "dont_use", "slew_margin", "cap_margin", "max_wire_length_um"] {
+    let share = serde_json::Value::from("share");
+    for key in ["gcell_um", "layer_low", "layer_high", "track_share", "row_share", "skew_ps", "setup_margin_ps", "hold_margin_ps", "detour", "stage_model", "early_model", "degree", "dont_use", "slew_margin", "cap_margin", "max_wire_length_um"] {
         let earlier = match previous.options.get(key) {
             // a plan made before the margins and the detour had their defaults
             None if matches!(key, "setup_margin_ps" | "hold_margin_ps" | "detour") => defaults.get(key),
             // and before the stage model could be chosen
             None if key == "stage_model" => Some(&bound),
+            // and before the early model could be chosen
+            None if key == "early_model" => Some(&share),
             value => value,
         };
         if earlier != current.get(key) {

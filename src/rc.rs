@@ -156,6 +156,16 @@ impl Rules {
             .fold(None, |acc: Option<f64>, v| Some(acc.map_or(v, |a| a.max(v))))
     }
 
+    /// Ground capacitance per um of a wire without neighbours, the least over every context of
+    /// layer `index` at its widest spacing, fF/um.
+    pub fn isolated(&self, index: usize) -> Option<f64> {
+        self.tables
+            .get(&index)?
+            .iter()
+            .filter_map(|t| t.rows.last().map(|r| r.2 * 1000.0))
+            .fold(None, |acc: Option<f64>, v| Some(acc.map_or(v, |a| a.min(v))))
+    }
+
     /// Coupling capacitance per um to both neighbours at `spacing`, from the context that
     /// gives the largest total, fF/um.
     pub fn coupling(&self, index: usize, spacing: f64) -> Option<f64> {
@@ -260,6 +270,7 @@ pub fn apply(technology: &mut Technology, rc: &LayerRc, rules: &Rules, low: &str
             layer.capacitance = [corrected; 2];
             let coupling = rules.coupling(layer.routing_index, layer.spacing_um()).unwrap_or(0.0);
             layer.coupling = [if corrected > 0.0 { (coupling / corrected).min(1.0) } else { 0.0 }; 2];
+            layer.capacitance_isolated = [rules.isolated(layer.routing_index).unwrap_or(c).min(c); 2];
             layer.has_rc = r > 0.0 && c > 0.0;
         }
     }
@@ -301,6 +312,7 @@ mod tests {
             capacitance_rc: [0.0; 2],
             capacitance: [0.0; 2],
             coupling: [0.0; 2],
+            capacitance_isolated: [0.0; 2],
             has_rc: false,
         };
         Technology {
@@ -336,6 +348,19 @@ mod tests {
         // OVER 0 gives the larger total, 2 x 0.112849 + 0.00987 fF/um
         let share = 2.0 * 0.112849 / 0.2355684;
         assert!((m4.coupling[0] - share).abs() < 1e-4, "{}", m4.coupling[0]);
+    }
+
+    #[test]
+    fn isolated_capacitance_is_the_least_ground_at_the_widest_spacing() {
+        let rc = parse_layer_rc("setRC.tcl", RC).unwrap();
+        let rules = parse_rules("rcx.rules", RULES).unwrap();
+        // OVER 0 at 0.06 um has 0.0119 fF/um to ground, OVER 3 UNDER 5 at 0.048 um 0.0515
+        assert!((rules.isolated(4).unwrap() - 0.0119019).abs() < 1e-9);
+        let mut tech = technology();
+        apply(&mut tech, &rc, &rules, "M4", "M4", "setRC.tcl").unwrap();
+        let m4 = tech.layer("M4").unwrap();
+        assert!((m4.capacitance_isolated[0] - 0.0119019).abs() < 1e-9);
+        assert!(m4.capacitance_isolated[0] < m4.capacitance_rc[0]);
     }
 
     #[test]

@@ -114,8 +114,14 @@ impl Line {
     /// Wire capacitance and distributed Elmore delay from point j to point k into `load`, for
     /// hold.
     pub fn early(&self, j: usize, k: usize, load: f64) -> (f64, f64) {
+        let (c, _, elmore) = self.early_span(j, k, load);
+        (c, elmore)
+    }
+
+    /// The same with the span's resistance: capacitance, resistance and Elmore delay.
+    pub fn early_span(&self, j: usize, k: usize, load: f64) -> (f64, f64, f64) {
         let (r, c, elmore) = self.early.span(j, k);
-        (c, elmore + r * load)
+        (c, r, elmore + r * load)
     }
 
     /// The late figures on the RC of the limit checks.
@@ -436,11 +442,11 @@ impl<'a> Problem<'a> {
 
     fn drive_timing(&self, driver: Driver, state: &State, j: usize, k: usize, load: f64, fast_load: f64) -> State {
         let (wire_c, wire_r, elmore) = self.line.late(j, k, load);
-        let (fast_c, fast_elmore) = self.line.early(j, k, fast_load);
+        let (fast_c, fast_r, fast_elmore) = self.line.early_span(j, k, fast_load);
         match driver {
             Driver::Cell(cell) => {
                 let late = self.slow.stage_late(cell, state.slew, wire_c, wire_r, elmore, load);
-                let (early, early_slew) = self.fast.stage_early(cell, state.early_slew, fast_c, fast_elmore, fast_load);
+                let (early, early_slew) = self.fast.stage_early(cell, state.early_slew, fast_c, fast_r, fast_elmore, fast_load);
                 State {
                     arrival: state.arrival + late.delay(),
                     slew: late.load_slew,
@@ -453,7 +459,7 @@ impl<'a> Problem<'a> {
                 Source::Flop { cell } => {
                     let extra = self.source_extra_load;
                     let late = self.slow.stage_late(cell, state.slew, wire_c + extra, wire_r, elmore, load);
-                    let (early, early_slew) = self.fast.stage_early(cell, state.early_slew, fast_c, fast_elmore, fast_load + extra);
+                    let (early, early_slew) = self.fast.stage_early(cell, state.early_slew, fast_c, fast_r, fast_elmore, fast_load + extra);
                     State { arrival: late.delay(), slew: late.load_slew, early_arrival: early, early_slew, limit_slew: 0.0 }
                 }
                 Source::Port { driver } => {
@@ -462,7 +468,7 @@ impl<'a> Problem<'a> {
                     let extra = self.source_extra_load;
                     let late = self.slow.stage_late(driver, state.slew, wire_c + extra, wire_r, elmore, load);
                     let (bare, _) = self.slow.cells[driver].late(state.slew, 0.0);
-                    let (_, early_slew) = self.fast.stage_early(driver, state.early_slew, fast_c, fast_elmore, fast_load);
+                    let (_, early_slew) = self.fast.stage_early(driver, state.early_slew, fast_c, fast_r, fast_elmore, fast_load);
                     State {
                         arrival: late.delay() - bare * self.slow.pessimism.late,
                         slew: late.load_slew,
@@ -479,8 +485,8 @@ impl<'a> Problem<'a> {
                     let (bare, _) = self.slow.cells[driver].late(state.slew, 0.0);
                     let late = self.slow.stage_late(buffer, stub.load_slew, wire_c + extra, wire_r, elmore, load);
                     let fast_cap = self.fast.cells[buffer].input_cap_min;
-                    let (_, stub_early_slew) = self.fast.stage_early(driver, state.early_slew, stub_c, 0.0, fast_cap);
-                    let (early, early_slew) = self.fast.stage_early(buffer, stub_early_slew, fast_c, fast_elmore, fast_load + extra);
+                    let (_, stub_early_slew) = self.fast.stage_early(driver, state.early_slew, stub_c, 0.0, 0.0, fast_cap);
+                    let (early, early_slew) = self.fast.stage_early(buffer, stub_early_slew, fast_c, fast_r, fast_elmore, fast_load + extra);
                     State {
                         arrival: stub.delay() - bare * self.slow.pessimism.late + late.delay(),
                         slew: late.load_slew,
@@ -547,7 +553,7 @@ impl<'a> Problem<'a> {
                 Sink::Or { gate, flop } => {
                     let load = self.slow.cells[flop].input_cap;
                     let late = self.slow.stage_late(gate, state.slew, 0.0, 0.0, 0.0, load);
-                    let (early, early_out) = self.fast.stage_early(gate, state.early_slew, 0.0, 0.0, self.fast.cells[flop].input_cap_min);
+                    let (early, early_out) = self.fast.stage_early(gate, state.early_slew, 0.0, 0.0, 0.0, self.fast.cells[flop].input_cap_min);
                     (Some(flop), late.delay(), early, late.load_slew, early_out)
                 }
             }
@@ -555,7 +561,7 @@ impl<'a> Problem<'a> {
             (Some(stage_flop), 0.0, 0.0, state.slew, state.early_slew)
         };
         let setup_time = flop.map(|f| self.slow.cells[f].setup_time(slew, self.slow.clock_slew)).unwrap_or(0.0);
-        let hold_time = flop.map(|f| self.fast.cells[f].hold_time(early_slew, self.fast.clock_slew)).unwrap_or(0.0);
+        let hold_time = flop.map(|f| self.fast.hold_bound(f, early_slew)).unwrap_or(0.0);
 
         for m in &self.modes {
             let (launch, launch_hold) = if from_source { (m.source_launch, m.source_launch_hold) } else { (m.stage_launch, m.stage_launch_hold) };
