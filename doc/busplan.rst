@@ -1402,6 +1402,36 @@ It is 25.2 to 59.9 ps above OpenSTA, where the bound model was 111.8 to 168.3 ps
 delays and load slews lie within a few ps of OpenSTA's on the long hops, and most of the margin
 is the worse edge at every cell.
 
+The early model was compared with OpenSTA in the same way at the fast corner, on the hold path of
+the worst bit of six segments between stage flops (``tests/early_gap.rs``, written by
+``flow/sta/segment_stages.tcl`` with ``STAGES_CORNER=fast``), and on the earliest bit of all 225
+such segments of the same run. As the planner times them, on the early pair at their routed
+length, the ``share`` model is 11.8 to 146.1 ps under OpenSTA (median 52.5 ps). Most of that is
+the driver's slew taken as the next input slew and the factor on cell delay, about 27 and 14 ps a
+segment. The model is not a lower bound of the routed wire itself, though: the bit that sets hold
+is usually one with few neighbours, extracted at 0.07 to 0.22 fF/um (most under 0.15) where the
+model takes 0.24 fF/um, and fed each routed layer's own RC the model is over OpenSTA on 19 of the
+225 segments (by up to 31.1 ps). It stays under as planned because the early pair's resistance is about 0.6 of that of
+M4 and M5, where most bits run. The ``ceff`` model stays under OpenSTA on all 225 segments, by 11.0
+ps at least on each net's extracted R and C and by 18.8 ps at least (median 89.6 ps) as planned,
+a median 38.4 ps under ``share``. It therefore adds hold delay, and ``share`` stays the default
+until a full-size plan shows what ``ceff`` costs. The calibration gave:
+
+==========  ======  ==========  ========  ======================  ==========
+case        corner  early       segments  margin min/median/max   optimistic
+==========  ======  ==========  ========  ======================  ==========
+unit        fast    share       44        2.6 / 13.9 / 21.1 ps    0
+unit        fast    ceff        44        0.0 / 2.5 / 14.1 ps     0
+views       fast    share       70        1.9 / 28.1 / 50.1 ps    0
+views       fast    ceff        70        0.4 / 5.8 / 16.3 ps     0
+==========  ======  ==========  ========  ======================  ==========
+
+On its own RC the ``ceff`` model lies within a few ps of OpenSTA, where ``share`` leaves a median
+of 14 to 28 ps. Its segment at a margin of 0.0 ps is a 0.6 um wire from a flop into a partition
+pin, where both sides look up the same table and the wire adds nothing. With ``ceff`` the small
+case keeps 17 of 23 links closed and 184 flops but takes 542 repeaters against 431, and its plan
+took 573 s against 349 s (runs/top/plan/model/early_gap.txt).
+
 At 3388495 the partition ports are timed from their views and segments beside a partition pin
 take the local latency. Neither changes the data part that the script compares. The plan has
 74 segments because the two links left open for their credit loop (8 > depth 7) are now

@@ -60,7 +60,7 @@ open (see Known issues).
 | busplan unit and integration tests | 16 listed misses | 275 passed, 16 failed at 992c384 in CI, with tests/stage_model.rs; 250 passed, 16 failed at fe22f5b in CI, with tests/margins.rs, tests/wire_model.rs and tests/late_gap.rs; 222 passed, 16 failed at a4af5fe (`scripts/cargo-test.sh`; `tests/known-failures.txt`), with tests/partition_budgets.rs (52c124b, a4af5fe), whose six misses 0cbc53a and a4af5fe mended; 217 passed at ea42c6a in CI |
 | small case end to end (plan, replay, stock place, placement check, timing at both corners, netlist simulation, equivalence) | met on the small case, one listed miss | 15 passed, 0 failed at ea42c6a (CI), with 21 of 23 links closed, the 2 open ones staged and open by design (credit loop 8 > depth 7), round trip 11 < 21, 200 flops and 401 repeaters (0cbc53a); at 1f2a5c6 (hand run) 14 passed and expect/loop_reason is a listed miss, with 17 of 23 links closed, 6 open (three stretches without row room that no repeater spans within the slew target on the late pair M4 and M5, and their credit partners), root tree of 3 nodes, round trip 14 < 21, 210 flops and 477 repeaters, and OpenSTA's worst setup slack on the placed netlist 126.6 ps (42.4 ps before); at 992c384 (ceff stage model, CI) 15 passed with expect/loop_reason listed, 17 of 23 links closed, 184 flops and 431 repeaters, round trip 12 < 21 |
 | planted faults (`tests/faults/table.tsv`) | met | 4 of 4 caught at ea42c6a (CI), one of them in constraints; F01 follows its line, rewritten in 5fbffb2 |
-| busplan against OpenSTA on its own segments (R6) | met on the unit and small cases | 0 optimistic segments at 99a76f5, and at bf717e0 with the late model on the largest-RC pair and its coupling share at the far end (doc/busplan.rst, Calibration), and at d6d1768 with the ceff stage model: unit slow 0.0 / 8.3 / 23.2 ps, views slow 0.3 / 26.6 / 64.9 ps (median 41.2 before), none optimistic; on five routed segments of 9382abb the ceff model is 25.2 to 59.9 ps above OpenSTA (runs/top/plan/model/late_gap.txt) |
+| busplan against OpenSTA on its own segments (R6) | met on the unit and small cases | 0 optimistic segments at 99a76f5, and at bf717e0 with the late model on the largest-RC pair and its coupling share at the far end (doc/busplan.rst, Calibration), and at d6d1768 with the ceff stage model: unit slow 0.0 / 8.3 / 23.2 ps, views slow 0.3 / 26.6 / 64.9 ps (median 41.2 before), none optimistic; on five routed segments of 9382abb the ceff model is 25.2 to 59.9 ps above OpenSTA (runs/top/plan/model/late_gap.txt); at the fast corner on the 225 routed segments between stage flops of 9382abb the share early model is 11.8 to 146.1 ps under OpenSTA as planned, and `--early-model ceff` 18.8 to 186.7 ps under it (runs/top/plan/model/early_gap.txt, item 37) |
 | chip bench at the pins, both arrangements | met | 34 passed, 0 failed at 314efaa (`make sim-chip`) |
 | chip bench line coverage | met | 98.9% of 565 lines at a4af5fe (`make cov-chip`, 20 runs of both arrangements passed; the RTL last changed in bef7bf4); missed: rtl/chip.sv's bank_at function (4 lines, run only at elaboration), an empty default arm in root.sv, and and the network interface's line that sets response_error, not reached in those runs |
 | staged mesh simulation, one stage on every link (R8 included) | met on RTL; run on the replayed full-size netlist | 4 passed, 0 failed at 314efaa (`make sim-mesh`); on the replayed netlist of the plan run (4c7561d) 3 passed and full_rate failed, with runs of 6 flits on two links that busplan staged past their credit loop (runs/top/plan/rebalanced) |
@@ -391,3 +391,12 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     flit_3_0_s's 13,694 repeaters are BUFx2 hold cells: the stage count is set as much by hold
     at the fast corner, where each segment pays 142.4 ps of clock terms, as by the late model.
     The plan was not placed or routed.
+37. The early model (`--early-model share`, the default) is a lower bound on the routed chip of
+    9382abb only because its early pair's low resistance makes up for capacitance that the bits
+    that set hold do not have: fed each routed layer's own RC it is over OpenSTA on 19 of 225
+    segments between stage flops (by up to 31.1 ps), and as planned its smallest margin (11.8
+    ps) is about what its factor of 0.9 gives. `--early-model ceff` bounds every one of them
+    (by 18.8 ps at least as planned) but lies a median 38.4 ps under the share model, so it
+    adds hold delay. It was not run at full size. The hold misses of that chip's flat timing
+    come from the clock, whose capture edge arrives 242 to 364 ps after the launch edge where
+    the plan allows 142.4 ps, not from the data model (runs/top/plan/model/early_gap.txt).

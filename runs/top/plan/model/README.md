@@ -102,3 +102,14 @@ plan was not placed. On the two flit links that were planned, the stage count fe
 or less, and 8,200 of flit_3_0_s's repeaters are BUFx2 hold cells: the stages are still set by
 hold at the fast corner (the clock's 142.4 ps and the flop's hold need on every segment), not by
 the late model alone.
+
+## The early model against OpenSTA
+
+The early (hold) model was compared with OpenSTA at the fast corner in the same way, on six routed
+segments between stage flops stage by stage and on all 225 by their earliest bit (early_gap.txt,
+tests/early_gap.rs). As planned it is 11.8 to 146.1 ps under OpenSTA, a median 52.5 ps, mostly the
+driver's slew taken as the next input slew and its factor of 0.9. It is not a bound of the routed
+wire itself, because the bit that sets hold has few neighbours, and none of that margin can be
+taken out while the model keeps the capacitance of the corridor spacing. `--early-model ceff`
+bounds the routed wire and lies a median 38.4 ps under the share model as planned; it was not run
+at full size.
