@@ -486,8 +486,9 @@ fn pole_crossing(length: f64, tau: f64, charged: f64, p: f64) -> f64 {
     let target = p * length;
     let mut t = (target + tau).min(length);
     for _ in 0..60 {
-        let f = t + tau * (-t / tau).exp_m1() - target;
-        let slope = -(-t / tau).exp_m1();
+        let decay = (-t / tau).exp_m1();
+        let f = t + tau * decay - target;
+        let slope = -decay;
         if slope <= 0.0 {
             break;
         }

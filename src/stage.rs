@@ -292,6 +292,50 @@ struct State {
     limit_slew: f64,
 }
 
+/// Drives of one driver over one span, by input slews. Labels that reach a driver with the same
+/// slews get the same increments, so each distinct set is timed once.
+#[derive(Default)]
+struct Steps {
+    seen: std::collections::HashMap<[u64; 3], State, std::hash::BuildHasherDefault<Mix>>,
+}
+
+/// Multiply-rotate hash of whole words, far cheaper than the default on keys of three slews.
+#[derive(Default)]
+struct Mix(u64);
+
+impl std::hash::Hasher for Mix {
+    fn write(&mut self, bytes: &[u8]) {
+        for chunk in bytes.chunks(8) {
+            let mut word = [0u8; 8];
+            word[..chunk.len()].copy_from_slice(chunk);
+            self.write_u64(u64::from_le_bytes(word));
+        }
+    }
+
+    fn write_u64(&mut self, value: u64) {
+        self.0 = (self.0.rotate_left(5) ^ value).wrapping_mul(0x51_7c_c1_b7_27_22_0a_95);
+    }
+
+    fn finish(&self) -> u64 {
+        self.0
+    }
+}
+
+impl Steps {
+    #[allow(clippy::too_many_arguments)]
+    fn drive(&mut self, problem: &Problem, driver: Driver, state: &State, j: usize, k: usize, load: f64, fast_load: f64, load_max_transition: f64) -> State {
+        if driver == Driver::Source {
+            return problem.drive(driver, state, j, k, load, fast_load, load_max_transition);
+        }
+        let key = [state.slew.to_bits(), state.early_slew.to_bits(), state.limit_slew.to_bits()];
+        let step = *self.seen.entry(key).or_insert_with(|| {
+            let start = State { arrival: 0.0, early_arrival: 0.0, ..*state };
+            problem.drive(driver, &start, j, k, load, fast_load, load_max_transition)
+        });
+        State { arrival: state.arrival + step.arrival, early_arrival: state.early_arrival + step.early_arrival, ..step }
+    }
+}
+
 #[derive(Clone, Debug)]
 struct Label {
     cells: u32,
@@ -638,8 +682,9 @@ impl<'a> Problem<'a> {
         let timing = &self.slow.cells[cell];
         let (load, fast_load) = (timing.input_cap, self.fast.cells[cell].input_cap_min);
         let mut out: Vec<Label> = Vec::new();
+        let mut steps = Steps::default();
         for (index, label) in below.iter().enumerate() {
-            let state = self.drive(Driver::Cell(cell), &label.state, point, point, load, fast_load, timing.max_transition);
+            let state = steps.drive(self, Driver::Cell(cell), &label.state, point, point, load, fast_load, timing.max_transition);
             if state.slew > self.max_slew || !state.limit_slew.is_finite() {
                 continue;
             }
@@ -1066,8 +1111,9 @@ impl<'a> Problem<'a> {
             }
             for (slot, labels) in nodes[from].iter().enumerate() {
                 let driver = if from == 0 { Driver::Source } else { Driver::Cell(elements[slot]) };
+                let mut steps = Steps::default();
                 for (index, label) in labels.iter().enumerate() {
-                    let state = self.drive(driver, &label.state, from_point, point, load, fast_load, load_max_transition);
+                    let state = steps.drive(self, driver, &label.state, from_point, point, load, fast_load, load_max_transition);
                     if (state.slew > self.max_slew && !self.port_hop(driver)) || !state.limit_slew.is_finite() {
                         continue;
                     }
@@ -1125,14 +1171,17 @@ impl<'a> Problem<'a> {
     /// only a few are kept.
     fn prune(&self, mut out: Vec<Label>) -> Vec<Label> {
         out.sort_by(|a, b| (a.cells, a.state.arrival).partial_cmp(&(b.cells, b.state.arrival)).unwrap());
+        // only plans of the same stage count and polarity can dominate each other
         let mut kept: Vec<Label> = Vec::new();
+        let mut groups: std::collections::HashMap<(u32, bool), Vec<usize>> = std::collections::HashMap::new();
         let mut slow: Vec<Label> = Vec::new();
         for label in out {
-            if kept.iter().any(|k| dominates(k, &label)) {
+            let group = groups.entry((label.stages, label.odd)).or_default();
+            if group.iter().any(|&k| dominates(&kept[k], &label)) {
                 continue;
             }
-            let same = kept.iter().filter(|k| k.stages == label.stages && k.odd == label.odd).count();
-            if same < self.labels_per_node {
+            if group.len() < self.labels_per_node {
+                group.push(kept.len());
                 kept.push(label);
             } else {
                 slow.push(label);
@@ -1140,13 +1189,12 @@ impl<'a> Problem<'a> {
         }
         slow.sort_by(|a, b| b.state.early_arrival.partial_cmp(&a.state.early_arrival).unwrap());
         for label in slow {
-            if kept.iter().any(|k| dominates(k, &label)) {
+            let group = groups.entry((label.stages, label.odd)).or_default();
+            if group.len() >= self.labels_per_node + self.hold_labels || group.iter().any(|&k| dominates(&kept[k], &label)) {
                 continue;
             }
-            let same = kept.iter().filter(|k| k.stages == label.stages && k.odd == label.odd).count();
-            if same < self.labels_per_node + self.hold_labels {
-                kept.push(label);
-            }
+            group.push(kept.len());
+            kept.push(label);
         }
         kept
     }
