@@ -345,7 +345,8 @@ struct Label {
     /// the last stage flop lies within the sink's local reach
     near_sink: bool,
     state: State,
-    worst: Vec<f64>,
+    /// shared until a capture changes it, since most steps only add a repeater
+    worst: std::rc::Rc<[f64]>,
     back: Option<(usize, usize, usize)>,
 }
 
@@ -642,7 +643,7 @@ impl<'a> Problem<'a> {
             from_source: true,
             near_sink: false,
             state: self.launch_state(),
-            worst: vec![f64::INFINITY; 2 * modes],
+            worst: vec![f64::INFINITY; 2 * modes].into(),
             back: None,
         }]]);
 
@@ -1140,10 +1141,12 @@ impl<'a> Problem<'a> {
                         if setup.iter().chain(hold.iter()).any(|s| *s < 0.0) {
                             continue;
                         }
+                        let mut worst = next.worst.to_vec();
                         for m in 0..modes {
-                            next.worst[m] = next.worst[m].min(setup[m]);
-                            next.worst[modes + m] = next.worst[modes + m].min(hold[m]);
+                            worst[m] = worst[m].min(setup[m]);
+                            worst[modes + m] = worst[modes + m].min(hold[m]);
                         }
+                        next.worst = worst.into();
                         if is_flop {
                             next.stages += 1;
                             if next.stages > self.max_stages {
