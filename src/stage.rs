@@ -1172,8 +1172,12 @@ impl<'a> Problem<'a> {
     /// early arrival, which short segments need to close hold.
     /// Plans dominated by a kept one are dropped on the way, which is linear in the plans because
     /// only a few are kept.
-    fn prune(&self, mut out: Vec<Label>) -> Vec<Label> {
-        out.sort_by(|a, b| (a.cells, a.state.arrival).partial_cmp(&(b.cells, b.state.arrival)).unwrap());
+    fn prune(&self, out: Vec<Label>) -> Vec<Label> {
+        // sorted as keys and indices, which moves far less than sorting the plans themselves
+        let mut order: Vec<(u32, f64, usize)> = out.iter().enumerate().map(|(i, l)| (l.cells, l.state.arrival, i)).collect();
+        order.sort_by(|a, b| (a.0, a.1).partial_cmp(&(b.0, b.1)).unwrap());
+        let mut taken: Vec<Option<Label>> = out.into_iter().map(Some).collect();
+        let out = order.iter().map(|&(_, _, i)| taken[i].take().unwrap());
         // only plans of the same stage count and polarity can dominate each other
         let mut kept: Vec<Label> = Vec::new();
         let mut groups: std::collections::HashMap<(u32, bool), Vec<usize>> = std::collections::HashMap::new();
@@ -1190,8 +1194,10 @@ impl<'a> Problem<'a> {
                 slow.push(label);
             }
         }
-        slow.sort_by(|a, b| b.state.early_arrival.partial_cmp(&a.state.early_arrival).unwrap());
-        for label in slow {
+        let mut order: Vec<(f64, usize)> = slow.iter().enumerate().map(|(i, l)| (l.state.early_arrival, i)).collect();
+        order.sort_by(|a, b| b.0.partial_cmp(&a.0).unwrap());
+        let mut taken: Vec<Option<Label>> = slow.into_iter().map(Some).collect();
+        for label in order.iter().map(|&(_, i)| taken[i].take().unwrap()) {
             let group = groups.entry((label.stages, label.odd)).or_default();
             if group.len() >= self.labels_per_node + self.hold_labels || group.iter().any(|&k| dominates(&kept[k], &label)) {
                 continue;
