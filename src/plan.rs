@@ -1604,11 +1604,23 @@ pub fn run_with(inputs: &Inputs, settings: &Settings) -> Result<Plan> {
             // rows as they are now, at the same stage count, which credit loops and balanced
             // buses were chosen for. The program counts the room of each position on its own,
             // and neighbouring positions share grid cells, so each try counts less of it.
-            for share in [1.0, 0.5, 0.25] {
-                let stages = bus_stages.get(w.bus.as_str()).copied().unwrap_or_else(|| b.ctx.max_stages(&line));
-                let mut problem = b.ctx.problem(w, &corridor, &line, stages);
-                problem.sites.iter_mut().for_each(|site| site.1 *= share);
-                let again = problem.solve().into_iter().filter(|s| s.stages == solution.stages).min_by_key(|s| s.cells);
+            // A failed commit gives its sites back, so the three tries start from the same rows
+            // and are solved together. Stage counts never compete in the program, so a search
+            // held to the chosen count finds the same plan for it.
+            let shares = [1.0, 0.5, 0.25];
+            let problems: Vec<_> = shares
+                .iter()
+                .map(|share| {
+                    let mut problem = b.ctx.problem(w, &corridor, &line, solution.stages);
+                    problem.sites.iter_mut().for_each(|site| site.1 *= share);
+                    problem
+                })
+                .collect();
+            let tries = parallel_map(&problems, inputs.options.threads.min(shares.len()), |problem| {
+                problem.solve().into_iter().filter(|s| s.stages == solution.stages).min_by_key(|s| s.cells)
+            });
+            drop(problems);
+            for again in tries {
                 let Some(again) = again else { continue };
                 let names = naming(w, &again, &b.ctx);
                 if let Ok(instances) = b.commit(w, &corridor, &again, &*names) {
