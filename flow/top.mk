@@ -237,7 +237,7 @@ TOP_PLAN_INPUTS = --lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef --lef $(TOP
 	  --sdc func=flow/top/chip_func.sdc --sdc test=flow/top/chip_test.sdc \
 	  $(foreach f,$(TOP_PARTITION_SDCS),--partition-sdc $(f)) \
 	  --rc $(TOP_PLATFORM)/setRC.tcl --rules $(TOP_PLATFORM)/rcx_patterns.rules --bus flow/top/chip_a.bus \
-	  --local-reach 200 --local-latency 150 --hold-reach 5000
+	  --local-reach 200 --local-latency 150 --hold-reach 5000 --time-limit 7200
 top-plan: top-floorplan
 	mkdir -p $(TOP_BUILD)/plan
 	CARGO_TARGET_DIR=$(TOP_BUILD)/cargo cargo build --release --quiet
