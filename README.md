@@ -72,7 +72,7 @@ open (see Known issues).
 | sign-off of the masters at P | partial | every layout, timing and deck check that ran passes on all three masters (configuration 4a0e856, runs/signoff/README.md); open: clock drivers on all three, the root's gate simulation, the bank's mutant score (24 of 30 against 85%) |
 | arrangement A floorplan at the measured reach | built | R = 750 um, die 2903.5 x 2440.3 um, 31,723 rows, 89 blockages (cc48aed); link lengths 0.64 to 2.27 R, root bus 3.25 to 3.28 R (doc/floorplan.rst) |
 | top-level clock tree | built, over the planned latency and skew | buffered tree with padding from the root down (32312dc): plan run's sinks 2,744 to 2,797 ps after the `clk_func` edge with 10,502 pads, the mux output at 787 ps, so 1,957 to 2,010 ps below the mux against the SDC's 1,800 ps and a spread of 53 ps against busplan's skew allowance of 20 ps; check_clock 207 of 377 segments over plan at slow, 93 at fast (runs/top/plan/tree, doc/floorplan.rst, Clock tree); a balancing target that follows the tree's floor takes 108 ps off the latest sink in a test of the first round (doc/floorplan.rst), not yet run in a tree step |
-| busplan on the full-size floorplan | run; with the late model of f0c61d6 every link open (item 33); before it every link timed to close, 52 open for their credit loops; replayed, placed and routed | root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 59,681 repeaters since the per-corner budgets (56,404 at eb604f1); 1,995 s on 14 threads in `make top-plan` at 4c7561d (567 s at eb604f1); R10 re-timing met on all three masters (runs/top/plan/README.md, runs/top/plan/rebalanced) ; at f0c61d6 0 of 55 closed, 290 stages, 9,380 flops, 77,920 repeaters, round trip 55 >= 21, status fail, 78 min (runs/top/plan/model); at d6d1768 (ceff stage model) 49 links left open at the stage program's 1,800 s time limit, 6 planned and open for credit loops of 15 to 32, round trip 43, 1 h 53 min, not placed (runs/top/plan/model, item 36) |
+| busplan on the full-size floorplan | run; with the late model of f0c61d6 every link open (item 33); before it every link timed to close, 52 open for their credit loops; replayed, placed and routed | root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 59,681 repeaters since the per-corner budgets (56,404 at eb604f1); 1,995 s on 14 threads in `make top-plan` at 4c7561d (567 s at eb604f1); R10 re-timing met on all three masters (runs/top/plan/README.md, runs/top/plan/rebalanced) ; at f0c61d6 0 of 55 closed, 290 stages, 9,380 flops, 77,920 repeaters, round trip 55 >= 21, status fail, 78 min (runs/top/plan/model); at d6d1768 (ceff stage model) 49 links left open at the stage program's 1,800 s time limit, 6 planned and open for credit loops of 15 to 32, round trip 43, 1 h 53 min, not placed; at a5b9f38 (ceff stage model, faster stage program, `--time-limit 7200`) 0 of 55 closed in 32 min 40 s: 46 open for credit loops of 12 to 32, 8 for row room (the root tree among them), core_reset with no common stage count, 273 stages, 10,386 flops, 88,874 repeaters, round trip 43 >= 21, drain 45 >= 32, status fail (runs/top/plan/model, item 36) |
 | nominal and owner's runs at full size on arrangement A | owner's routed, extracted and timed flat; nominal through the tree step | owner's (aabf8ac): 3,252 stage flops, setup -1,271 ps and hold +3.8 ps after the tree, first global route 0 overflow, detailed route 4 violations (2 shorts to VDD on M5); flat timing after routing: 54 of 55 links miss setup at the slow corner (worst -2,135.5 ps, cfg_req), 22 miss hold at the fast corner (worst -641.6 ps), walker 0 failures (runs/top/owner/README.md); nominal (1df9e4e): setup -5,116 ps after the tree (unstaged root bus), hold met (runs/top/nominal/README.md); owner's run with the buffered tree (32312dc), tree step and flat timing on placement-estimated parasitics: all 55 buses miss setup at the slow corner (worst -1,276.8 ps, cfg_rsp), none misses hold (runs/top/owner/tree) |
 | plan run routed and extracted (plan of cab64e1, flow of aabf8ac) | run, does not close | detailed route 3 violations (VDD on M5 at the owner's spot), 0 overflow; flat timing: 51 of 55 buses miss setup at the slow corner (worst -1,223.5 ps), 39 miss hold at the fast corner (worst -1,036.2 ps), against 0 to 14 ps predicted; the tree step's repair removed 1,972 buffers; final report stops on PSM-0069, no GDS or signoff DRC; nominal global route overflows by 53,504 at the root (runs/top/plan/routed/README.md) |
 | plan run at 32312dc (buffered tree, padding from the root down) | through global routing; timed flat on estimated parasitics | tree 1,957 to 2,010 ps below the mux with 10,502 pads; after the tree step 2,963 endpoints failing setup (worst host_req_ready, -666.5 ps), 502 hold buffers, hold +10.4 ps; global route 0 overflow, 4,158,500 um; detailed route stopped in its second pass (first pass 79 min, 6,195 violations); flat timing of the globally routed netlist on placement-estimated parasitics: 33 of 55 buses miss setup at the slow corner (worst -112.0 ps, cfg_rsp; first cause the clock derate on 29 of them; against the plan, the clock terms cost a median 27.5 ps and the data terms 16.4 ps more on the misses, flow/sta/terms.py), none misses hold at either corner, 22 meet both; walker 0 failures, equivalence PASS (runs/top/plan/tree) |
@@ -307,13 +307,13 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     differ from the RTL by design); the project's flat timing and equivalence check serve there.
     The final stage of the plan run at 9382abb ran fill and its report but wrote no merged GDS
     (6_final.gds), which was not looked into.
-27. busplan took 1,995 s on 14 threads for arrangement A at 4c7561d, beside a 4-thread cargo test
-    run (501 to 567 s before the per-corner budgets of 25131e9, with the same plan size). For at
-    least its last 15 minutes a single thread ran, and a backtrace showed it re-planning a wire
-    whose commit had failed because earlier wires took its rows (the commit loop of src/plan.rs,
-    which runs serially). It was not profiled further. On the small case busplan runs on one
-    thread, and beside a full-size run it took 250 to 300 s, which passed the CI's old 300 s
-    limit for that step (ea42c6a raised it to 900 s).
+27. busplan's stage program re-plans a wire whose commit failed because earlier wires took its
+    rows, and those retries still run one wire after another. Since c25f89f each retry searches
+    only the stage count that was chosen, with its three row shares solved together, which gave
+    the same plans on the small case in 58 s against 68 s; at full size the whole run took 32 min
+    40 s on 14 threads (a5b9f38, item 36), but the retries' share of it was not measured. On the
+    small case busplan runs on one thread by default, and beside a full-size run it took 250 to
+    300 s before these changes (the CI limit for that step is 900 s since ea42c6a).
 28. The plan run of 32312dc has no detailed route. Its first pass took 79 min on 14 threads and
     left 6,195 violations; the second had reached 2,153 at 60% after 51 min when it was stopped
     to time the run within the session. Its flat timing therefore runs on the globally routed
@@ -370,27 +370,34 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     budget (plan.json of f0c61d6). With `--layers M4-M5`, late and early on one pair, every link
     is still open (272 stages against 290, round trip 35; runs/top/plan/model), so the layer pair
     is not the main cause. The new plan was not placed or routed.
-34. busplan takes 75 to 78 min on 14 threads for arrangement A with the late model of f0c61d6,
-    most of it in the stage program, part of it on one thread (`Problem::solve` in the sampled
-    stacks). The commit phase's site search was made faster (fe22f5b): at full size it wrote
-    byte-identical plan.json, replay.tcl, route.guide, report.txt and SDCs in 75.6 min against
-    78 min (both beside a CI run), so placement was not where the time went
+34. busplan took 75 to 78 min on 14 threads for arrangement A with the late model of f0c61d6,
+    and 1 h 53 min with the ceff stage model of d6d1768, most of it in the stage program. Profiles
+    of the ceff program put half of it in the ramp crossings and a fifth in table lookups, repeated
+    for every partial plan that reached a driver with the same slews. Timing each distinct set of
+    slews once, pruning within a stage count, sharing the partial plans' slack records and sorting
+    keys in place of plans (764eed7 to db92f83) took two full-size links from 15 min 56 s to 2 min
+    54 s on 4 threads with byte-identical outputs; the full run of a5b9f38 took 32 min 40 s
     (runs/top/plan/model).
 35. Sign-off DRC of the top does not finish here: on the merged GDS of 9382abb signoff took 3 h
     40 min to cut 14,259 windows and then checked 57 in 35 min, against the fifth of them that
     it samples (about 30 h). Those 57 windows hold non-stock markers in GCUT.AUX.1, M4.W.5,
     M2.A.1, V1.M2.EN.2, M5.W.5, M6.W.5 and M3.A.1, not traced (runs/top/plan/layers). The
     detailed router's own check found 3 violations on that route.
-36. With the ceff stage model (d6d1768, the default since then) busplan on arrangement A left
-    49 of 55 links open at the stage program's time limit of 1,800 s and took 1 h 53 min; the
-    six it planned are open for credit loops of 15 to 32, the root round trip is 43 against 21
-    and the reset drain 45 against 32 (runs/top/plan/model). A ceff stage costs two table
-    lookups, the pi model and three ramp crossings against one lookup, and the stage program
-    was not made faster or given more time, so the plan says nothing yet about the model's
-    effect on most links. On flit_bank_2 the stages fell from 13 to 10, and 8,200 of
-    flit_3_0_s's 13,694 repeaters are BUFx2 hold cells: the stage count is set as much by hold
-    at the fast corner, where each segment pays 142.4 ps of clock terms, as by the late model.
-    The plan was not placed or routed.
+36. With the ceff stage model (d6d1768, the default since then) and the faster stage program,
+    busplan on arrangement A (`make top-plan` at a5b9f38, `--time-limit 7200`) planned every wire
+    in 32 min 40 s and left all 55 links open: 46 for credit loops of 12 to 32 cycles against the
+    depth of 8, 8 for want of row room (cfg_req and cfg_rsp among them, so the root tree is not
+    staged), and core_reset, whose branches close at no common stage count (t0 at 0 to 8, t5 at
+    14 or more). It planned 273 stages, 10,386 flops and 88,874 repeaters; the root round trip is
+    43 against 21 and the reset drain 45 against 32 (runs/top/plan/model). The stages are set by
+    hold at the fast corner: every segment between two stage flops pays 142.4 ps of clock terms
+    there, and at the segment's ratio of late to early delay (2.76 on credit_3_0_s) the early delay
+    that hold needs already costs 473 ps of the 486 ps that setup allows at the slow corner, so
+    the 227 segments between stage flops carry 86 to 151 um of corridor (10th and 90th
+    percentiles, 173 um at most). The late model's margin over OpenSTA (25 to 60 ps a segment,
+    item 33) is the most that a tighter late model could give back, and the early model has no
+    safe margin to give (item 37), so the clock terms set the window (item 3). At the
+    default time limit of 1,800 s the same model had left 49 links open for time (1 h 53 min).
 37. The early model (`--early-model share`, the default) is a lower bound on the routed chip of
     9382abb only because its early pair's low resistance makes up for capacitance that the bits
     that set hold do not have: fed each routed layer's own RC it is over OpenSTA on 19 of 225

@@ -113,3 +113,37 @@ wire itself, because the bit that sets hold has few neighbours, and none of that
 taken out while the model keeps the capacitance of the corridor spacing. `--early-model ceff`
 bounds the routed wire and lies a median 38.4 ps under the share model as planned; it was not run
 at full size.
+
+## The ceff model at full size with the faster stage program (a5b9f38)
+
+The stage program then timed each driver over a span once for every distinct set of input slews
+that reaches it, pruned only within a stage count, and planned a wire that lost its rows again at
+its chosen stage count only (764eed7 to c25f89f). On two full-size links with their credits
+(flit_3_0_s and flit_bank_2) the same plan came in 2 min 54 s against 15 min 56 s on 4 threads, and
+on the small case in 58 s against 175 s, with byte-identical outputs on both. `make top-plan
+TOP_THREADS=14` at a5b9f38 then ran busplan with `--time-limit 7200` in 32 min 40 s, beside a
+hold-model study on three cores, and left no link open for time (report_a5b9f38_excerpt.txt).
+
+| figure | f0c61d6 (bound) | d6d1768 (ceff, 1,800 s limit) | a5b9f38 (ceff) |
+|---|---|---|---|
+| busplan run time, 14 threads | 78 min | 1 h 53 min | 32 min 40 s |
+| links left open at the time limit | 0 | 49 | 0 |
+| open for credit loops | 40 (13 to 33) | 6 (15 to 32) | 46 (12 to 32) |
+| open for want of row room | 13 | 0 | 8, among them cfg_req and cfg_rsp |
+| core_reset | no common stage count | time limit | no common stage count (branch t0 closes at 0 to 8, t5 at 14 or more) |
+| stages over all links | 290 | not comparable | 273 |
+| flops, repeaters | 9,380, 77,920 | not comparable | 10,386, 88,874 |
+| root round trip, reset drain | 55, 57 | 43, 45 | 43, 45 (status fail) |
+
+A 674 um flit link takes 5 stages and 3,280 repeaters (6 and 3,936 with the bound model), and the
+shortest mesh links (494 um, beside bank 0) take 3. The repeaters are 38,908 BUFx24, 36,170 BUFx8,
+5,592 INVx13 and 8,200 BUFx2, the last all on flit_3_0_s. Most stacks of BUFx24 and BUFx8 a bit at
+one point are hold delay: every segment between two stage flops is planned at its hold floor and
+its setup ceiling together (credit_3_0_s, 151 um: 173.7 ps early at the fast corner against the
+142.4 ps of clock terms and 11.2 ps of hold, and 478.6 ps late at the slow corner, 8.1 ps of setup
+slack). At that segment's ratio of late to early delay (2.76; the cells alone give about 2.2
+between the SS and FF tables, and the derates and the model's margins add the rest), the 172 ps of
+early delay that hold needs already cost 473 ps of the 486 ps that setup allows, so the stages are
+spaced by what little wire the remainder carries, and every mesh link needs more stages than its
+credit loop allows. The plan was placed by the same make run; see the README's status table for
+how far it got.
