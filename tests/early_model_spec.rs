@@ -1,6 +1,10 @@
 mod common;
 
 use busplan::delay::{CornerModel, Pessimism};
+use common::*;
+use serde_json::Value;
+use std::path::{Path, PathBuf};
+use std::sync::OnceLock;
 
 const LN_2: f64 = std::f64::consts::LN_2;
 const LN_9: f64 = 2.1972245773362196;
@@ -174,4 +178,106 @@ fn ceff_hold_time_is_the_largest_over_the_data_slews() {
         let got = model.hold_bound(flop, slew);
         assert!((got - hold).abs() < 1e-9, "data slew {} ps: hold {} ps, expected {}", slew, got, hold);
     }
+}
+
+// option and plan.json
+
+/// The line case at --skew 0, which leaves its one wire enough hold slack to close under both
+/// early models.
+fn line_case(extra: &[&str]) -> Inputs {
+    let mut inputs = Inputs::line_case();
+    inputs.extra = ["--skew", "0"].iter().chain(extra).map(|s| s.to_string()).collect();
+    inputs
+}
+
+fn line_run(name: &str, extra: &[&str]) -> (PathBuf, Value) {
+    let out = scratch(&format!("early_spec_{}", name)).join("out");
+    let plan = line_case(extra).plan(&out);
+    (out, plan)
+}
+
+fn line_share() -> &'static (PathBuf, Value) {
+    static RUN: OnceLock<(PathBuf, Value)> = OnceLock::new();
+    RUN.get_or_init(|| line_run("line_default", &[]))
+}
+
+fn line_ceff() -> &'static (PathBuf, Value) {
+    static RUN: OnceLock<(PathBuf, Value)> = OnceLock::new();
+    RUN.get_or_init(|| line_run("line_ceff", &["--early-model", "ceff"]))
+}
+
+fn links(plan: &Value) -> &Vec<Value> {
+    plan["links"].as_array().expect("links is a list")
+}
+
+fn name_of(link: &Value) -> &str {
+    link["name"].as_str().unwrap_or("?")
+}
+
+#[test]
+fn early_model_option_is_recorded_in_plan_json() {
+    let (default_out, default) = line_share();
+    let (_, ceff) = line_ceff();
+    let (share_out, share) = line_run("line_share", &["--early-model", "share"]);
+    assert_eq!(default["options"]["early_model"], "share");
+    assert_eq!(share["options"]["early_model"], "share");
+    assert_eq!(ceff["options"]["early_model"], "ceff");
+    assert_eq!(read(&share_out.join("plan.json").to_string_lossy()), read(&default_out.join("plan.json").to_string_lossy()), "--early-model share plans other than the default");
+    for plan in [default, ceff] {
+        assert!(links(plan).iter().all(|l| l["status"] == "closed"), "line case not closed under {}", plan["options"]["early_model"]);
+    }
+}
+
+#[test]
+fn unknown_early_model_is_a_usage_error() {
+    for value in ["foo", "CEFF", "Share", "", "share,ceff", "bound"] {
+        let out = scratch(&format!("early_spec_refused_{}", value.replace(|c: char| !c.is_ascii_alphanumeric(), "_"))).join("out");
+        std::fs::create_dir_all(&out).unwrap();
+        write(&out, "plan.json", "{\"format\": \"earlier\"}\n");
+        write(&out, "notes.txt", "kept\n");
+        let before = snapshot(&out);
+        let outcome = line_case(&["--early-model", value]).run(&out);
+        assert_error(&outcome, 2, None, None, &["early-model"]);
+        assert_eq!(snapshot(&out), before, "--early-model {:?} touched the output folder", value);
+    }
+}
+
+// reuse
+
+fn without_early_model(plan: &Value, name: &str) -> PathBuf {
+    let mut plan = plan.clone();
+    plan["options"].as_object_mut().expect("options is an object").remove("early_model").expect("options lack early_model");
+    PathBuf::from(write(&scratch(name), "plan.json", &serde_json::to_string_pretty(&plan).unwrap()))
+}
+
+fn kept_after(name: &str, previous: &Path, extra: &[&str]) -> Vec<String> {
+    let mut all: Vec<&str> = extra.to_vec();
+    let previous = previous.to_string_lossy().into_owned();
+    all.extend(["--previous", previous.as_str()]);
+    let plan = line_case(&all).plan(&scratch(&format!("early_spec_{}", name)).join("out"));
+    links(&plan).iter().filter(|l| l["status"] == "kept").map(|l| name_of(l).to_string()).collect()
+}
+
+#[test]
+fn plan_without_early_model_is_reused_as_share() {
+    let (share_out, share) = line_share();
+    let (ceff_out, _) = line_ceff();
+    let everything: Vec<String> = links(share).iter().map(|l| name_of(l).to_string()).collect();
+    let older = without_early_model(share, "early_spec_older");
+    let none: Vec<String> = Vec::new();
+    let mut failures = Vec::new();
+    for (what, previous, extra, want) in [
+        ("older plan under the default", &older, &[][..], &everything),
+        ("older plan under share", &older, &["--early-model", "share"][..], &everything),
+        ("older plan under ceff", &older, &["--early-model", "ceff"][..], &none),
+        ("share plan under ceff", &share_out.join("plan.json"), &["--early-model", "ceff"][..], &none),
+        ("ceff plan under ceff", &ceff_out.join("plan.json"), &["--early-model", "ceff"][..], &everything),
+        ("ceff plan under the default", &ceff_out.join("plan.json"), &[][..], &none),
+    ] {
+        let got = kept_after(&what.replace(' ', "_"), previous, extra);
+        if &got != want {
+            failures.push(format!("{}: kept {:?}, expected {:?}", what, got, want));
+        }
+    }
+    assert!(failures.is_empty(), "{:#?}", failures);
 }
