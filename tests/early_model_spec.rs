@@ -3,11 +3,19 @@ mod common;
 use busplan::delay::{CornerModel, Pessimism};
 use common::*;
 use serde_json::Value;
+use std::collections::BTreeMap;
 use std::path::{Path, PathBuf};
 use std::sync::OnceLock;
 
 const LN_2: f64 = std::f64::consts::LN_2;
 const LN_9: f64 = 2.1972245773362196;
+
+// model_ps is written to 0.001 ps and slack_ps to 0.1 ps
+const MODEL_ROUND: f64 = 0.0011;
+const SLACK_ROUND: f64 = 0.1001;
+
+// D pin of both unit stage flops, the stand-in load of a port without a view
+const STAND_IN_PIN_FF: f64 = 0.6;
 
 fn early_case(name: &str) -> String {
     format!("{}/tests/cases/early_model/{}", env!("CARGO_MANIFEST_DIR"), name)
@@ -280,4 +288,274 @@ fn plan_without_early_model_is_reused_as_share() {
         }
     }
     assert!(failures.is_empty(), "{:#?}", failures);
+}
+
+// early wire
+
+fn figure(value: &Value, what: &str) -> f64 {
+    value.as_f64().unwrap_or_else(|| panic!("{} is {}", what, value))
+}
+
+#[derive(Clone, Copy, Debug)]
+struct Layer {
+    r: f64,
+    c: f64,
+}
+
+// (horizontal, um) from the driver
+fn pieces(wire: &Value) -> Vec<(bool, f64)> {
+    let path = wire["path"].as_array().expect("wire has a path");
+    let point = |v: &Value| (figure(&v[0], "x") / 1000.0, figure(&v[1], "y") / 1000.0);
+    let mut pieces = Vec::new();
+    for pair in path.windows(2) {
+        let ((x0, y0), (x1, y1)) = (point(&pair[0]), point(&pair[1]));
+        assert!(x0 == x1 || y0 == y1, "wire {}: piece {:?} to {:?} is not straight", wire["id"], (x0, y0), (x1, y1));
+        if x0 != x1 {
+            pieces.push((true, (x1 - x0).abs()));
+        } else if y0 != y1 {
+            pieces.push((false, (y1 - y0).abs()));
+        }
+    }
+    pieces
+}
+
+/// ln 2 of the distributed Elmore delay into the stand-in pin, the early figure of a wire
+/// between two ports without views.
+fn early_wire(pieces: &[(bool, f64)], horizontal: Layer, vertical: Layer, pin: f64) -> f64 {
+    let layer = |h: bool| if h { horizontal } else { vertical };
+    let c_total: f64 = pieces.iter().map(|&(h, l)| layer(h).c * l).sum::<f64>() + pin;
+    let (mut elmore, mut c_before) = (0.0, 0.0);
+    for &(h, l) in pieces {
+        let (r, c) = (layer(h).r * l, layer(h).c * l);
+        elmore += r * (c / 2.0 + (c_total - c_before - c));
+        c_before += c;
+    }
+    LN_2 * elmore
+}
+
+fn rc_pair(record: &Value, what: &str) -> [Layer; 2] {
+    let pair = |v: &Value| Layer { r: figure(&v[0], what), c: figure(&v[1], what) };
+    [pair(&record[0]), pair(&record[1])]
+}
+
+fn same_layer(a: Layer, b: Layer) -> bool {
+    (a.r - b.r).abs() < 1e-9 && (a.c - b.c).abs() < 1e-9
+}
+
+/// The one wire and segment of a closed link without cells.
+fn bare_wire(plan: &Value, name: &str) -> (Value, Value) {
+    let l = link(plan, name);
+    assert_eq!(l["status"], "closed", "{}: {}", name, l["reason"]);
+    let wires = l["wires"].as_array().expect("wires");
+    let segments = l["segments"].as_array().expect("segments");
+    assert_eq!((wires.len(), segments.len()), (1, 1), "{}: one wire and one segment", name);
+    assert!(wires[0]["cells"].as_array().map_or(false, |c| c.is_empty()), "{} has cells", name);
+    (wires[0].clone(), segments[0].clone())
+}
+
+// layers_rc.tcl: M4 0.06, M5 0.05, M6 0.02, M7 0.03 kOhm/um, 0.20 fF/um on M4 and M5 and 0.18 on
+// M6 and M7. early.rules at the widest spacing of each table (OVER, UNDER, OVERUNDER), fF/um:
+// M4 0.06, 0.05, 0.03; M5 0.06, 0.05, 0.025; M6 0.045, 0.05, 0.055; M7 0.06, 0.04, 0.05; the
+// narrowest spacing has less on every layer, and every rules value is under the RC file's
+const LAYERS_CEFF: [(&str, [(f64, f64); 2]); 3] =
+    [("M4-M7", [(0.02, 0.03), (0.03, 0.025)]), ("M4-M5", [(0.06, 0.03), (0.05, 0.025)]), ("M6-M7", [(0.02, 0.045), (0.03, 0.04)])];
+
+// the pair with the smallest RC product, at the RC file's capacitance
+const LAYERS_SHARE: [(&str, [(f64, f64); 2]); 3] =
+    [("M4-M7", [(0.02, 0.18), (0.03, 0.18)]), ("M4-M5", [(0.06, 0.20), (0.05, 0.20)]), ("M6-M7", [(0.02, 0.18), (0.03, 0.18)])];
+
+fn layers_run(model: &str, range: &str) -> &'static Value {
+    static RUNS: [OnceLock<Value>; 6] = [const { OnceLock::new() }; 6];
+    let index = LAYERS_CEFF.iter().position(|(r, _)| *r == range).expect("a range of LAYERS_CEFF") + if model == "ceff" { 3 } else { 0 };
+    RUNS[index].get_or_init(|| {
+        let inputs = Inputs {
+            def: unit("layers.def"),
+            bus: unit("layers.bus"),
+            rc: unit("layers_rc.tcl"),
+            rules: early_case("early.rules"),
+            extra: ["--skew", "0", "--layers", range, "--early-model", model].iter().map(|s| s.to_string()).collect(),
+            ..Inputs::unit_case()
+        };
+        inputs.plan(&scratch(&format!("early_spec_layers_{}_{}", model, range.replace('-', "_"))).join("out"))
+    })
+}
+
+#[test]
+fn ceff_early_wire_takes_the_least_resistance_and_isolated_capacitance_of_each_direction() {
+    let mut failures = Vec::new();
+    for (model, table) in [("ceff", LAYERS_CEFF), ("share", LAYERS_SHARE)] {
+        for (range, [horizontal, vertical]) in table {
+            let plan = layers_run(model, range);
+            for name in ["h", "v", "b"] {
+                let (wire, _) = bare_wire(plan, name);
+                let [got_h, got_v] = rc_pair(&wire["ends"]["rc_early"], "rc_early");
+                let want_h = Layer { r: horizontal.0, c: horizontal.1 };
+                let want_v = Layer { r: vertical.0, c: vertical.1 };
+                if !same_layer(got_h, want_h) || !same_layer(got_v, want_v) {
+                    failures.push(format!("{} {} {}: rc_early {:?} {:?}, expected {:?} {:?}", model, range, name, got_h, got_v, want_h, want_v));
+                }
+            }
+        }
+    }
+    assert!(failures.is_empty(), "{:#?}", failures);
+}
+
+#[test]
+fn ceff_early_figure_of_a_bare_wire_is_its_elmore_delay_on_the_early_wire() {
+    let mut failures = Vec::new();
+    for (model, table) in [("ceff", LAYERS_CEFF), ("share", LAYERS_SHARE)] {
+        for (range, [horizontal, vertical]) in table {
+            let plan = layers_run(model, range);
+            for name in ["h", "v", "b"] {
+                let (wire, segment) = bare_wire(plan, name);
+                let want = early_wire(&pieces(&wire), Layer { r: horizontal.0, c: horizontal.1 }, Layer { r: vertical.0, c: vertical.1 }, STAND_IN_PIN_FF);
+                let got = figure(&segment["model_ps"]["early"], "model_ps.early");
+                if (got - want).abs() > MODEL_ROUND {
+                    failures.push(format!("{} {} {}: early {} ps, by hand {:.4}", model, range, name, got, want));
+                }
+            }
+        }
+    }
+    assert!(failures.is_empty(), "{:#?}", failures);
+}
+
+#[test]
+fn ceff_port_load_is_the_low_end_of_the_stand_in_pin_range() {
+    let dir = scratch("early_spec_pin_range");
+    let pin = "    pin (D) {\n      direction : input ;\n      capacitance : 0.6 ;\n";
+    let ranged = "    pin (D) {\n      direction : input ;\n      capacitance : 0.6 ;\n      rise_capacitance : 0.5 ;\n      fall_capacitance : 0.55 ;\n      rise_capacitance_range (0.3, 0.5) ;\n      fall_capacitance_range (0.25, 0.55) ;\n";
+    assert_eq!(read(&unit("unit_fast.lib")).matches(pin).count(), 2, "unit_fast.lib has two D pins of 0.6 fF");
+    let mut inputs = line_case(&["--early-model", "ceff"]);
+    inputs.lib_fast = vec![variant(&dir, "unit_fast.lib", "unit_fast.lib", &[(pin, ranged)])];
+    let plan = inputs.plan(&dir.join("out"));
+
+    // line_rc.tcl has 0.03 kOhm/um on every layer and unit.rules 0.04 fF/um of least isolated
+    // C on every layer, so the wire is uniform whatever its stubs run on
+    let (_, segment) = bare_wire(&plan, "c");
+    let length = figure(&link(&plan, "c")["length_um"], "length_um");
+    let by_hand = |pin: f64| LN_2 * 0.03 * length * (0.04 * length / 2.0 + pin);
+    let got = figure(&segment["model_ps"]["early"], "model_ps.early");
+    assert!((got - by_hand(0.25)).abs() < MODEL_ROUND, "early {} ps, by hand at 0.25 fF {:.4} ps (at 0.6 fF {:.4})", got, by_hand(0.25), by_hand(0.6));
+}
+
+// late side
+
+fn without_early(ends: &Value) -> Value {
+    let mut ends = ends.clone();
+    ends.as_object_mut().expect("ends is an object").remove("rc_early");
+    ends
+}
+
+/// Segments by their chain: wire, registers, path between them with its cells, and the wire's
+/// ends other than the early wire.
+fn chains(plan: &Value) -> BTreeMap<String, Value> {
+    let mut out = BTreeMap::new();
+    for link in links(plan) {
+        let wires: BTreeMap<&str, &Value> = link["wires"].as_array().map(|w| w.iter().map(|w| (w["id"].as_str().unwrap_or(""), w)).collect()).unwrap_or_default();
+        for segment in link["segments"].as_array().into_iter().flatten() {
+            let wire = wires[segment["wire"].as_str().expect("segment names its wire")];
+            let model = &segment["model_ps"];
+            let from = figure(&model["from_point"], "from_point") as usize;
+            let to = figure(&model["to_point"], "to_point") as usize;
+            let path = wire["path"].as_array().expect("path");
+            let cells: Vec<&Value> =
+                wire["cells"].as_array().into_iter().flatten().filter(|c| (from..=to).contains(&(c["point"].as_f64().unwrap_or(-1.0) as usize))).collect();
+            let key = serde_json::json!([segment["wire"], segment["from"], segment["to"], &path[from..=to.min(path.len() - 1)], cells, without_early(&wire["ends"])]);
+            out.insert(key.to_string(), segment.clone());
+        }
+    }
+    out
+}
+
+fn compare_late(what: &str, share: &Value, ceff: &Value, failures: &mut Vec<String>) -> usize {
+    let (share, ceff) = (chains(share), chains(ceff));
+    let mut compared = 0;
+    for (key, segment) in &ceff {
+        let Some(other) = share.get(key) else { continue };
+        compared += 1;
+        let name = format!("{} {} {} -> {}", what, segment["wire"], segment["from"], segment["to"]);
+        for field in ["late", "setup"] {
+            let (a, b) = (figure(&segment["model_ps"][field], field), figure(&other["model_ps"][field], field));
+            if (a - b).abs() > MODEL_ROUND {
+                failures.push(format!("{}: {} {} under ceff, {} under share", name, field, a, b));
+            }
+        }
+        for mode in ["slow_func", "slow_test"] {
+            if segment["slack_ps"][mode] != other["slack_ps"][mode] {
+                failures.push(format!("{}: {} slack {} under ceff, {} under share", name, mode, segment["slack_ps"][mode], other["slack_ps"][mode]));
+            }
+        }
+    }
+    compared
+}
+
+#[test]
+fn late_side_of_a_bare_wire_does_not_change_with_the_early_model() {
+    let mut failures = Vec::new();
+    let mut plans = vec![("line".to_string(), &line_share().1, &line_ceff().1)];
+    for (range, _) in LAYERS_CEFF {
+        plans.push((format!("layers {}", range), layers_run("share", range), layers_run("ceff", range)));
+    }
+    for (what, share, ceff) in plans {
+        for field in ["length_um", "bends", "corridor", "layers", "stages", "repeaters"] {
+            for l in links(share) {
+                let other = link(ceff, name_of(l));
+                if l[field] != other[field] {
+                    failures.push(format!("{} {}: {} {} under share, {} under ceff", what, name_of(l), field, l[field], other[field]));
+                }
+            }
+        }
+        let compared = compare_late(&what, share, ceff, &mut failures);
+        if compared != chains(share).len() || compared == 0 {
+            failures.push(format!("{}: {} of {} chains in both plans", what, compared, chains(share).len()));
+        }
+
+        // hold slack moves with the early data figure times the early derate
+        for l in links(share) {
+            let (_, segment_share) = bare_wire(share, name_of(l));
+            let (_, segment_ceff) = bare_wire(ceff, name_of(l));
+            let moved = 0.95 * (figure(&segment_share["model_ps"]["early"], "early") - figure(&segment_ceff["model_ps"]["early"], "early"));
+            for mode in ["fast_func", "fast_test"] {
+                let drop = figure(&segment_share["slack_ps"][mode], mode) - figure(&segment_ceff["slack_ps"][mode], mode);
+                if (drop - moved).abs() > SLACK_ROUND {
+                    failures.push(format!("{} {}: {} slack drops {:.1} ps under ceff, 0.95 x the early figures gives {:.3}", what, name_of(l), mode, drop, moved));
+                }
+            }
+        }
+    }
+    assert!(failures.is_empty(), "{:#?}", failures);
+}
+
+fn unit_run(model: &str) -> &'static Value {
+    static SHARE: OnceLock<Value> = OnceLock::new();
+    static CEFF: OnceLock<Value> = OnceLock::new();
+    let cell = if model == "ceff" { &CEFF } else { &SHARE };
+    cell.get_or_init(|| {
+        let mut inputs = Inputs::unit_case();
+        inputs.extra = vec!["--early-model".into(), model.into()];
+        inputs.plan(&scratch(&format!("early_spec_unit_{}", model)).join("out"))
+    })
+}
+
+#[test]
+fn late_side_of_a_staged_chain_does_not_change_with_the_early_model() {
+    let (share, ceff) = (unit_run("share"), unit_run("ceff"));
+    let mut failures = Vec::new();
+    let compared = compare_late("unit", share, ceff, &mut failures);
+    assert!(failures.is_empty(), "{:#?}", failures);
+    let staged = chains(ceff).keys().filter(|k| k.contains("\"master\"")).count();
+    assert!(compared >= 10 && staged >= 1, "unit case: {} chains in both plans, {} of them with cells, so the case tests little", compared, staged);
+}
+
+#[test]
+fn early_model_does_not_depend_on_the_stage_model() {
+    let (_, default) = line_ceff();
+    let (_, bound) = line_run("line_ceff_bound", &["--early-model", "ceff", "--stage-model", "bound"]);
+    let (_, a) = bare_wire(default, "c");
+    let (_, b) = bare_wire(&bound, "c");
+    assert_eq!(a["model_ps"]["early"], b["model_ps"]["early"], "early figure under --stage-model ceff and bound");
+    for mode in ["fast_func", "fast_test"] {
+        assert_eq!(a["slack_ps"][mode], b["slack_ps"][mode], "{} slack under --stage-model ceff and bound", mode);
+    }
+    assert_ne!(a["model_ps"]["late"], b["model_ps"]["late"], "the stage models time the line alike, so this tests nothing");
 }
