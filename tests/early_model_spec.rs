@@ -237,7 +237,7 @@ fn early_model_option_is_recorded_in_plan_json() {
 }
 
 #[test]
-fn unknown_early_model_is_a_usage_error() {
+fn bad_early_model_value_exits_2_and_leaves_the_output_folder_alone() {
     for value in ["foo", "CEFF", "Share", "", "share,ceff", "bound"] {
         let out = scratch(&format!("early_spec_refused_{}", value.replace(|c: char| !c.is_ascii_alphanumeric(), "_"))).join("out");
         std::fs::create_dir_all(&out).unwrap();
