@@ -515,6 +515,8 @@ With ``ceff`` every term is a lower bound of what OpenSTA finds on a routed wire
 2. A pin load is the smallest of ``capacitance``, ``rise_capacitance``, ``fall_capacitance``
    and the low ends of ``rise_capacitance_range`` and ``fall_capacitance_range``, as OpenSTA
    takes it for minimum delays (2.01 fF against 2.60 fF at a BUFx24 input at the fast corner).
+   A partition input without a view loads its wire with the least such load of any stage flop's
+   D pin at the fast corner, since the register behind the port is not known.
 3. The span's pi model is found as for the late ``ceff`` model. The driver's slew at the near
    capacitance C1 gives its shortest ramp T_1, and the effective capacitance is the charge that
    this ramp delivers through the pi model by its 50% point,

@@ -459,7 +459,13 @@ impl<'a> Ctx<'a> {
                             self.port_drivers.insert(key, self.cells.port_driver);
                         }
                         (_, _, false) => {
-                            self.port_sinks.insert(key, Sink::Port { cap: stand_in_cap, fast_cap: stand_in_cap, max_transition: stand_in_transition });
+                            // a hold bound may not load the pin with more than the lightest stage flop's least D capacitance
+                            let fast_cap = if self.fast.pessimism.early_ceff {
+                                self.cells.flops.iter().map(|&f| self.fast.cells[f].input_cap_min).fold(f64::INFINITY, f64::min)
+                            } else {
+                                stand_in_cap
+                            };
+                            self.port_sinks.insert(key, Sink::Port { cap: stand_in_cap, fast_cap, max_transition: stand_in_transition });
                         }
                     }
                 }
