@@ -335,6 +335,17 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     with the parasitics' model, and the local trees below the pin buffers take more than the 150
     ps that busplan assumes (item 22). After legalization the second round removes pads from
     stacks that ended late one at a time, and left the latest sink 31 ps over its target.
+    On the extraction of 9382abb the sinks spread over 230.3 ps (p1 to p99) at the slow corner
+    and 438.3 ps at the fast one: pads fall to 0.50 of their slow delay and trunk wire stays at
+    0.98, so a sink near the root with some 60 pads arrives about 380 ps before a far sink on 17
+    trunk stages. Of the 225 segments between stage flops, 73 exceed the planned 142.4 ps of
+    clock terms at the fast corner (worst 288.6 ps, flit_3_0_n) and 75 the planned 200 ps at
+    the slow one. The fast misses are skew from the capture side's extra trunk wire below the
+    common pin, and the slow ones the derate on a tree over 1,800 ps as much as skew. By
+    estimate, pads that track the trunk between the corners help only with a slow balance on
+    the extraction as well, a common point at a pin buffer would keep a segment within about 60
+    ps at fast and 85 ps at slow, and a larger fast skew allowance alone costs more late delay
+    than any segment's setup slack holds (runs/top/plan/clock_fast, flow/sta/clock_corners.py).
 31. `make top-plan` at 9382abb stopped at flow/top/corridor.tcl, whose `dbWire getLength`
     returns a SWIG pointer on OpenROAD 26Q2, before its equivalence check (run by hand on
     6_final.v: PASS, 3,835 bits) and the comparison with the owner's run (not run). The script
