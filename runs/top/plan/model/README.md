@@ -147,3 +147,14 @@ early delay that hold needs already cost 473 ps of the 486 ps that setup allows,
 spaced by what little wire the remainder carries, and every mesh link needs more stages than its
 credit loop allows. The plan was placed by the same make run; see the README's status table for
 how far it got.
+
+The same make run replayed and placed the plan (698 s; placement_a5b9f38.png) and built the tree:
+205 trunk and tap buffers, 3,384 flops on leaves below their partition's pin buffer, and 10,410
+sinks balanced to 2,706.4 to 2,744.9 ps after the `clk_func` edge at the slow corner on placement
+parasitics (cts_a5b9f38_excerpt.txt). The arrival of the mux output was not read in this run; at
+the 787 ps of earlier runs that is 1,919 to 1,958 ps below it, 119 to 158 ps over the plan. The
+tree step's setup repair then found 1,436 failing endpoints with the worst at -3,619.2 ps on
+u_root/cfg_rsp_i, the root bus that the plan left unstaged for want of row room, and after 50
+minutes and 1,030 iterations it stood at -3,312.4 ps. The run was stopped there, since a plan that
+leaves the root tree and seven mesh links unstaged cannot close, and no global or detailed route,
+extraction or flat timing was made of it.
