@@ -72,7 +72,7 @@ open (see Known issues).
 | sign-off of the masters at P | partial | every layout, timing and deck check that ran passes on all three masters (configuration 4a0e856, runs/signoff/README.md); open: clock drivers on all three, the root's gate simulation, the bank's mutant score (24 of 30 against 85%) |
 | arrangement A floorplan at the measured reach | built | R = 750 um, die 2903.5 x 2440.3 um, 31,723 rows, 89 blockages (cc48aed); link lengths 0.64 to 2.27 R, root bus 3.25 to 3.28 R (doc/floorplan.rst) |
 | top-level clock tree | built, over the planned latency and skew | buffered tree with padding from the root down (32312dc): plan run's sinks 2,744 to 2,797 ps after the `clk_func` edge with 10,502 pads, the mux output at 787 ps, so 1,957 to 2,010 ps below the mux against the SDC's 1,800 ps and a spread of 53 ps against busplan's skew allowance of 20 ps; check_clock 207 of 377 segments over plan at slow, 93 at fast (runs/top/plan/tree, doc/floorplan.rst, Clock tree); a balancing target that follows the tree's floor takes 108 ps off the latest sink in a test of the first round (doc/floorplan.rst), not yet run in a tree step |
-| busplan on the full-size floorplan | run; with the late model of f0c61d6 every link open (item 33); before it every link timed to close, 52 open for their credit loops; replayed, placed and routed | root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 59,681 repeaters since the per-corner budgets (56,404 at eb604f1); 1,995 s on 14 threads in `make top-plan` at 4c7561d (567 s at eb604f1); R10 re-timing met on all three masters (runs/top/plan/README.md, runs/top/plan/rebalanced) ; at f0c61d6 0 of 55 closed, 290 stages, 9,380 flops, 77,920 repeaters, round trip 55 >= 21, status fail, 78 min (runs/top/plan/model); at d6d1768 (ceff stage model) 49 links left open at the stage program's 1,800 s time limit, 6 planned and open for credit loops of 15 to 32, round trip 43, 1 h 53 min, not placed; at a5b9f38 (ceff stage model, faster stage program, `--time-limit 7200`) 0 of 55 closed in 32 min 40 s: 46 open for credit loops of 12 to 32, 8 for row room (the root tree among them), core_reset with no common stage count, 273 stages, 10,386 flops, 88,874 repeaters, round trip 43 >= 21, drain 45 >= 32, status fail (runs/top/plan/model, item 36) |
+| busplan on the full-size floorplan | run; with the late model of f0c61d6 every link open (item 33); before it every link timed to close, 52 open for their credit loops; replayed, placed and routed | root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 59,681 repeaters since the per-corner budgets (56,404 at eb604f1); 1,995 s on 14 threads in `make top-plan` at 4c7561d (567 s at eb604f1); R10 re-timing met on all three masters (runs/top/plan/README.md, runs/top/plan/rebalanced) ; at f0c61d6 0 of 55 closed, 290 stages, 9,380 flops, 77,920 repeaters, round trip 55 >= 21, status fail, 78 min (runs/top/plan/model); at d6d1768 (ceff stage model) 49 links left open at the stage program's 1,800 s time limit, 6 planned and open for credit loops of 15 to 32, round trip 43, 1 h 53 min, not placed; at a5b9f38 (ceff stage model, faster stage program, `--time-limit 7200`) 0 of 55 closed in 32 min 40 s: 46 open for credit loops of 12 to 32, 8 for row room (the root tree among them), core_reset with no common stage count, 273 stages, 10,386 flops, 88,874 repeaters, round trip 43 >= 21, drain 45 >= 32, status fail; placed, and its tree step (sinks 2,706.4 to 2,744.9 ps after the edge) was stopped in its setup repair at -3,312.4 ps on the unstaged root bus, with no route (runs/top/plan/model, item 36) |
 | nominal and owner's runs at full size on arrangement A | owner's routed, extracted and timed flat; nominal through the tree step | owner's (aabf8ac): 3,252 stage flops, setup -1,271 ps and hold +3.8 ps after the tree, first global route 0 overflow, detailed route 4 violations (2 shorts to VDD on M5); flat timing after routing: 54 of 55 links miss setup at the slow corner (worst -2,135.5 ps, cfg_req), 22 miss hold at the fast corner (worst -641.6 ps), walker 0 failures (runs/top/owner/README.md); nominal (1df9e4e): setup -5,116 ps after the tree (unstaged root bus), hold met (runs/top/nominal/README.md); owner's run with the buffered tree (32312dc), tree step and flat timing on placement-estimated parasitics: all 55 buses miss setup at the slow corner (worst -1,276.8 ps, cfg_rsp), none misses hold (runs/top/owner/tree) |
 | plan run routed and extracted (plan of cab64e1, flow of aabf8ac) | run, does not close | detailed route 3 violations (VDD on M5 at the owner's spot), 0 overflow; flat timing: 51 of 55 buses miss setup at the slow corner (worst -1,223.5 ps), 39 miss hold at the fast corner (worst -1,036.2 ps), against 0 to 14 ps predicted; the tree step's repair removed 1,972 buffers; final report stops on PSM-0069, no GDS or signoff DRC; nominal global route overflows by 53,504 at the root (runs/top/plan/routed/README.md) |
 | plan run at 32312dc (buffered tree, padding from the root down) | through global routing; timed flat on estimated parasitics | tree 1,957 to 2,010 ps below the mux with 10,502 pads; after the tree step 2,963 endpoints failing setup (worst host_req_ready, -666.5 ps), 502 hold buffers, hold +10.4 ps; global route 0 overflow, 4,158,500 um; detailed route stopped in its second pass (first pass 79 min, 6,195 violations); flat timing of the globally routed netlist on placement-estimated parasitics: 33 of 55 buses miss setup at the slow corner (worst -112.0 ps, cfg_rsp; first cause the clock derate on 29 of them; against the plan, the clock terms cost a median 27.5 ps and the data terms 16.4 ps more on the misses, flow/sta/terms.py), none misses hold at either corner, 22 meet both; walker 0 failures, equivalence PASS (runs/top/plan/tree) |
