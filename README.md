@@ -418,3 +418,13 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     adds hold delay. It was not run at full size. The hold misses of that chip's flat timing
     come from the clock, whose capture edge arrives 242 to 364 ps after the launch edge where
     the plan allows 142.4 ps, not from the data model (runs/top/plan/model/early_gap.txt).
+38. The clock terms, not the data model, set the full-size plan. A what-if run of busplan
+    (163056c) with the top-level SDCs' `set_clock_latency` at 900 ps instead of 1,800, which
+    charges every segment about the 110 ps (slow) and 81 ps (fast) that two flops below one
+    partition pin buffer cost on the routed tree of 9382abb, closes the root tree (round trip 20
+    < 21), cfg_req, cfg_rsp, core_reset and flit_0_0_s with its credit, passes its status, and
+    needs 152 stages and 52,656 repeaters against 273 and 88,874; its segments carry a median 346
+    um of corridor against 151 um. The mesh links still need loops of 9 to 14 cycles against the
+    depth of 8 (item 1). No tree that gives those terms has been built: the flow's tree hangs
+    only the flops next to a partition port below that partition's pin buffer, and every other
+    stage flop on a tap of the trunk (runs/top/plan/model, runs/top/plan/clock_fast).

@@ -158,3 +158,30 @@ u_root/cfg_rsp_i, the root bus that the plan left unstaged for want of row room,
 minutes and 1,030 iterations it stood at -3,312.4 ps. The run was stopped there, since a plan that
 leaves the root tree and seven mesh links unstaged cannot close, and no global or detailed route,
 extraction or flat timing was made of it.
+
+## What the clock terms cost: the plan at half the latency
+
+The clock study of the routed chip of 9382abb (runs/top/plan/clock_fast) found that two flops
+below one partition pin buffer cost at most 82.8 ps of clock terms at the fast corner and 109.7 ps
+at the slow one, against the 142.4 and 200 ps that every segment between stage flops is planned
+with today. To see what a tree with such common points would give the plan, busplan of 163056c
+was run once by hand with the arguments of `make top-plan` on copies of the two top-level SDCs
+whose only change is `set_clock_latency 900` (1,800 in the flow). That charges every segment about
+110 ps at the slow corner and 81 ps at the fast one, the same as those worst figures. It is a
+what-if on the planner's side only: no tree that gives those terms has been built.
+
+| figure | L = 1,800 ps (a5b9f38) | L = 900 ps (what-if) |
+|---|---|---|
+| busplan run time | 32 min 40 s (14 threads) | 13 min 11 s (12 threads) |
+| links closed | 0 | 5: cfg_req, cfg_rsp, core_reset, flit_0_0_s with its credit |
+| open for credit loops | 46 (12 to 32) | 50 (9 to 14) |
+| open for row room, other | 8, core_reset | 0 |
+| stages, flops, repeaters | 273, 10,386, 88,874 | 152, 10,372, 52,656 |
+| BUFx2 hold cells | 8,200 | 2,378 |
+| segments between stage flops (median, 90th percentile) | 151, 151 um | 346, 432 um |
+| root round trip, reset drain | 43, 45 (status fail) | 20 < 21, 22 < 32 (status pass) |
+
+With those clock terms the window between hold and setup opens, segments carry two to three times
+the wire, the root tree closes within its timeout, and every mesh link needs two to four stages a
+direction, so its credit loop (9 to 14 cycles) still exceeds the depth of 8, as it did with the
+optimistic models before f0c61d6 (report_latency900_excerpt.txt).
