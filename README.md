@@ -87,10 +87,12 @@ Each item is open, with its reason. The cargo tests listed in `tests/known-failu
 small-case steps listed in `tests/cases/small/known-failures.txt` are run in CI and reported as
 known misses; a listed test that starts to pass fails CI until it leaves the list.
 
-1. On arrangement A's floorplan busplan closes the root tree and core_reset and times all 52 mesh
-   links to close at L = 1,800 ps, but leaves the mesh links open, because every one needs at
-   least two stages and so a credit loop of 10 to 15 cycles against the depth of 8
-   (runs/top/plan/README.md, eb604f1). The specification's depth and the floorplan's link lengths
+1. On arrangement A's floorplan busplan of eb604f1 closed the root tree and core_reset and timed
+   all 52 mesh links to close at L = 1,800 ps, but left the mesh links open, because every one
+   needed at least two stages and so a credit loop of 10 to 15 cycles against the depth of 8
+   (runs/top/plan/README.md). With the delay models of f0c61d6 and after, which bound OpenSTA on
+   the routed chip, no link closes at L = 1,800 ps (items 33 and 36), and even with half that
+   latency the mesh links need loops of 9 to 14 cycles (item 38). The specification's depth and the floorplan's link lengths
    (0.64 to 2.27 reaches) contradict each other; the depth, the timeout and the budgets were not
    changed. The plan holds only while the built tree stays within 1,800 ps below the mux (item 3).
    With the tree about 10% over that latency and 53 ps of spread against the 20 ps skew
