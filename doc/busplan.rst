@@ -75,6 +75,7 @@ option                        default   meaning
 ``--dont-use GLOB``           see text  cells never used; repeatable
 ``--threads N``               1         worker threads of the stage and repeater
                                         program; the plan does not depend on it
+                                        unless a wire is left open for time
 ``--time-limit S``            1800      seconds for corridor search and the stage program;
                                         a wire not planned by then is left open
                                         (``left open: time limit``)
