@@ -10,11 +10,11 @@ set cargo_jobs [expr {[info exists ::env(FAULT_CARGO_JOBS)] ? $::env(FAULT_CARGO
 
 set commands {
   busplan {cargo build --locked --release --bin busplan}
-  cargo-test {cargo test --locked --no-fail-fast}
+  cargo-test {cargo test --locked --release --no-fail-fast}
   small-case {bash tests/cases/small/run.sh}
   bench {make -j 4 sim-chip}
 }
-set limits {busplan 900 cargo-test 900 small-case 1200 bench 1800}
+set limits {busplan 900 cargo-test 1200 small-case 1200 bench 1800}
 
 set rows {}
 set lines [split [string trimright [read [set f [open tests/faults/table.tsv]]][close $f] \n] \n]
@@ -230,6 +230,14 @@ foreach check $checks {
   set passing [dict filter [units $check $log] value 1]
   dict set base_units $check $passing
   puts "base $check: exit [dict get $codes $work/base-$check], [dict size $passing] tests or steps pass, $seconds($work/base-$check) s"
+}
+
+# a baseline cut short leaves units unjudged, so it fails the run
+foreach check $checks {
+  if {[dict get $codes $work/base-$check] == 124} {
+    puts "FAIL base-$check: the unchanged tree's $check timed out, log $work/base-$check.log"
+    incr failed
+  }
 }
 
 foreach item $items {
