@@ -1179,11 +1179,7 @@ impl<'a> Problem<'a> {
     /// Plans dominated by a kept one are dropped on the way, which is linear in the plans because
     /// only a few are kept.
     fn prune(&self, out: Vec<Label>) -> Vec<Label> {
-        // sorted as keys and indices, which moves far less than sorting the plans themselves
-        let mut order: Vec<(u32, f64, usize)> = out.iter().enumerate().map(|(i, l)| (l.cells, l.state.arrival, i)).collect();
-        order.sort_by(|a, b| (a.0, a.1).partial_cmp(&(b.0, b.1)).unwrap());
-        let mut taken: Vec<Option<Label>> = out.into_iter().map(Some).collect();
-        let out = order.iter().map(|&(_, _, i)| taken[i].take().unwrap());
+        let out = sorted(out, |l| (l.cells, l.state.arrival));
         // only plans of the same stage count and polarity can dominate each other
         let mut kept: Vec<Label> = Vec::new();
         let mut groups: std::collections::HashMap<(u32, bool), Vec<usize>> = std::collections::HashMap::new();
@@ -1200,10 +1196,8 @@ impl<'a> Problem<'a> {
                 slow.push(label);
             }
         }
-        let mut order: Vec<(f64, usize)> = slow.iter().enumerate().map(|(i, l)| (l.state.early_arrival, i)).collect();
-        order.sort_by(|a, b| b.0.partial_cmp(&a.0).unwrap());
-        let mut taken: Vec<Option<Label>> = slow.into_iter().map(Some).collect();
-        for label in order.iter().map(|&(_, i)| taken[i].take().unwrap()) {
+        // latest early arrival first
+        for label in sorted(slow, |l| -l.state.early_arrival) {
             let group = groups.entry((label.stages, label.odd)).or_default();
             if group.len() >= self.labels_per_node + self.hold_labels || group.iter().any(|&k| dominates(&kept[k], &label)) {
                 continue;
@@ -1310,6 +1304,15 @@ fn near(flags: &[bool], point: usize) -> bool {
 
 fn min(values: &[f64]) -> f64 {
     values.iter().copied().fold(f64::INFINITY, f64::min)
+}
+
+/// Plans in a stable order of their keys. Sorting keys and moving each plan once costs far less
+/// than sorting the plans themselves.
+fn sorted<K: PartialOrd>(labels: Vec<Label>, key: impl Fn(&Label) -> K) -> Vec<Label> {
+    let mut order: Vec<(K, usize)> = labels.iter().map(key).zip(0..).collect();
+    order.sort_by(|a, b| a.0.partial_cmp(&b.0).unwrap());
+    let mut taken: Vec<Option<Label>> = labels.into_iter().map(Some).collect();
+    order.into_iter().map(|(_, i)| taken[i].take().unwrap()).collect()
 }
 
 fn dominates(a: &Label, b: &Label) -> bool {
