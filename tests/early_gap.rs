@@ -1,92 +1,10 @@
 mod common;
+mod gap;
 
-use busplan::delay::{effective_capacitance, pi_model, CellTiming, CornerModel, Pessimism, Wire, RAMP_SHARE};
-use busplan::model::{Direction, Technology};
+use busplan::delay::{effective_capacitance, pi_model, CornerModel, Pessimism, Wire, RAMP_SHARE};
+use busplan::model::Direction;
 use busplan::stage::Line;
-use common::*;
-use std::collections::BTreeMap;
-
-const LAYERS: [&str; 6] = ["M2", "M3", "M4", "M5", "M6", "M7"];
-
-#[derive(Clone, Debug)]
-struct Stage {
-    launch: String,
-    driver: String,
-    cell: String,
-    rise: bool,
-    in_slew: f64,
-    cell_delay: f64,
-    driver_slew: f64,
-    cap: f64,
-    ceff: f64,
-    wire_delay: f64,
-    load_slew: f64,
-    load_cell: String,
-    lengths: [f64; 6],
-    r_ext: f64,
-    c_ext: f64,
-    elmore_ext: f64,
-    hold: f64,
-}
-
-// hold paths of flow/sta/segment_stages.tcl at the fast corner on the routed chip, with the
-// routed length per layer and the extracted R, C and wire-only Elmore delay of each net
-fn read_stages(calculator: &str) -> Vec<Stage> {
-    let path = format!("{}/tests/cases/early_gap/stages.txt", env!("CARGO_MANIFEST_DIR"));
-    let text = read(&path);
-    let mut header: Vec<&str> = Vec::new();
-    let mut stages = Vec::new();
-    for (index, line) in text.lines().enumerate() {
-        let at = format!("{}:{}", path, index + 1);
-        if line.starts_with('#') || line.trim().is_empty() {
-            continue;
-        }
-        let words: Vec<&str> = line.split_whitespace().collect();
-        if words[0] == "calc" {
-            header = words;
-            continue;
-        }
-        assert!(!header.is_empty(), "{}: row before the header", at);
-        assert_eq!(words.len(), header.len(), "{}: {} columns where the header has {}", at, words.len(), header.len());
-        if words[0] != calculator {
-            continue;
-        }
-        let field = |name: &str| words[header.iter().position(|h| *h == name).unwrap_or_else(|| panic!("{}: no column {}", at, name))];
-        let number = |name: &str| field(name).parse::<f64>().unwrap_or_else(|_| panic!("{}: {} is {}", at, name, field(name)));
-        let mut lengths = [0.0; 6];
-        for (i, layer) in LAYERS.iter().enumerate() {
-            lengths[i] = number(layer);
-        }
-        stages.push(Stage {
-            launch: field("launch").into(),
-            driver: field("driver").into(),
-            cell: field("cell").into(),
-            rise: field("edge") == "rise",
-            in_slew: number("in_slew"),
-            cell_delay: number("cell_delay"),
-            driver_slew: number("driver_slew"),
-            cap: number("cap"),
-            ceff: if calculator == "dmp_ceff_elmore" { number("ceff") } else { f64::NAN },
-            wire_delay: number("wire_delay"),
-            load_slew: number("load_slew"),
-            load_cell: field("load_cell").into(),
-            lengths,
-            r_ext: number("R_ext"),
-            c_ext: number("Cg_ext") + number("Cc_ext"),
-            elmore_ext: number("elmore_ext"),
-            hold: number("check"),
-        });
-    }
-    stages
-}
-
-fn segments(stages: &[Stage]) -> Vec<Vec<Stage>> {
-    let mut groups: BTreeMap<String, Vec<Stage>> = BTreeMap::new();
-    for stage in stages {
-        groups.entry(stage.launch.clone()).or_default().push(stage.clone());
-    }
-    groups.into_values().collect()
-}
+use gap::*;
 
 /// One early model with its wire per layer and the wire the planner gives each direction.
 struct Early {
@@ -102,27 +20,12 @@ struct Platform {
 }
 
 fn platform() -> Platform {
-    let flow = std::env::var("FLOW_HOME").expect("FLOW_HOME is not set");
-    let asap7 = format!("{}/platforms/asap7", flow);
-    let mut libraries: Vec<String> = std::fs::read_dir(format!("{}/lib/NLDM", asap7))
-        .unwrap()
-        .filter_map(|e| e.ok())
-        .map(|e| e.path().to_string_lossy().into_owned())
-        .filter(|p| p.contains("_RVT_FF_nldm_2") && (p.contains("INVBUF") || p.contains("SEQ")))
-        .collect();
-    libraries.sort();
-    let library = busplan::liberty::read_files(&libraries, &[]).unwrap();
-    let names: Vec<String> = read_stages("dmp_ceff_elmore").iter().flat_map(|s| [s.cell.clone(), s.load_cell.clone()]).collect();
-    let mut names: Vec<&str> = names.iter().map(|n| n.as_str()).collect();
-    names.sort();
-    names.dedup();
+    let library = library("FF", &["INVBUF", "SEQ"]);
+    let names = stage_cells(&read_stages("early_gap", "dmp_ceff_elmore"));
+    let names: Vec<&str> = names.iter().map(|n| n.as_str()).collect();
     let model = |early_ceff: bool| CornerModel::build("fast", &library, &names, 20.0, Pessimism { early_ceff, ..Pessimism::default() }).unwrap();
 
-    let lef = busplan::lef::Lef::read_files(&[format!("{}/lef/asap7_tech_1x_201209.lef", asap7)]).unwrap();
-    let mut technology: Technology = lef.technology;
-    let rc = busplan::rc::read_layer_rc(&format!("{}/setRC.tcl", asap7)).unwrap();
-    let rules = busplan::rc::read_rules(&format!("{}/rcx_patterns.rules", asap7)).unwrap();
-    busplan::rc::apply(&mut technology, &rc, &rules, "M2", "M7", "setRC.tcl").unwrap();
+    let technology = technology();
     let layer = |name: &str| technology.layer(name).unwrap();
     let horizontal = LAYERS.map(|name| layer(name).direction == Direction::Horizontal);
     let share_layers = LAYERS.map(|name| Wire::uncoupled(layer(name).resistance[0], layer(name).capacitance[0]));
@@ -206,16 +109,6 @@ fn arrival(platform: &Platform, early: &Early, stages: &[Stage], rc: Rc) -> (f64
 
 fn opensta(stages: &[Stage]) -> f64 {
     stages.iter().map(|s| s.cell_delay + s.wire_delay).sum()
-}
-
-/// NLDM delay of the driver's arc for the output edge OpenSTA took.
-fn edge_delay(timing: &CellTiming, rise: bool, slew: f64, load: f64) -> f64 {
-    let arc = &timing.arcs[0];
-    if rise {
-        arc.rise.lookup(slew, load)
-    } else {
-        arc.fall.lookup(slew, load)
-    }
 }
 
 #[derive(Clone, Copy, Default)]
@@ -310,8 +203,8 @@ fn split_share(platform: &Platform, stages: &[Stage], print: bool) -> Split {
 #[test]
 fn share_model_against_opensta_stage_by_stage() {
     let platform = platform();
-    let stages = read_stages("dmp_ceff_elmore");
-    let arnoldi = read_stages("arnoldi");
+    let stages = read_stages("early_gap", "dmp_ceff_elmore");
+    let arnoldi = read_stages("early_gap", "arnoldi");
     assert!(!stages.is_empty() && !arnoldi.is_empty(), "no stage rows");
 
     for (name, (share, ceff)) in LAYERS.iter().zip(platform.share.layers.iter().zip(platform.ceff.layers.iter())) {
@@ -378,7 +271,7 @@ fn share_model_against_opensta_stage_by_stage() {
 #[test]
 fn ceff_early_model_stays_below_opensta_on_routed_segments() {
     let platform = platform();
-    let stages = read_stages("dmp_ceff_elmore");
+    let stages = read_stages("early_gap", "dmp_ceff_elmore");
     assert!(!stages.is_empty(), "no stage rows");
     let early = &platform.ceff;
     let model = &early.model;

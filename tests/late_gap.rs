@@ -1,84 +1,11 @@
 mod common;
+mod gap;
 
-use busplan::delay::{CellTiming, CornerModel, Pessimism, Wire};
-use busplan::model::Technology;
+use busplan::delay::{CornerModel, Pessimism, Wire};
 use busplan::stage::Line;
-use common::*;
-use std::collections::BTreeMap;
+use gap::*;
 
-const LAYERS: [&str; 6] = ["M2", "M3", "M4", "M5", "M6", "M7"];
 const LATE_DERATE: f64 = 1.05;
-
-#[derive(Clone, Debug)]
-struct Stage {
-    launch: String,
-    driver: String,
-    cell: String,
-    rise: bool,
-    in_slew: f64,
-    cell_delay: f64,
-    driver_slew: f64,
-    cap: f64,
-    ceff: f64,
-    wire_delay: f64,
-    load_slew: f64,
-    load_cell: String,
-    lengths: [f64; 6],
-    r_ext: f64,
-    c_ext: f64,
-    elmore_ext: f64,
-}
-
-// rows of flow/sta/segment_stages.tcl on the routed chip, with the routed length per layer and
-// the extracted R, C and wire-only Elmore delay of each net
-fn read_stages(calculator: &str) -> Vec<Stage> {
-    let text = read(&format!("{}/tests/cases/late_gap/stages.txt", env!("CARGO_MANIFEST_DIR")));
-    let mut header: Vec<&str> = Vec::new();
-    let mut stages = Vec::new();
-    for line in text.lines().filter(|l| !l.starts_with('#')) {
-        let words: Vec<&str> = line.split_whitespace().collect();
-        if words.first() == Some(&"calc") {
-            header = words;
-            continue;
-        }
-        if words.first() != Some(&calculator) {
-            continue;
-        }
-        let field = |name: &str| words[header.iter().position(|h| *h == name).unwrap_or_else(|| panic!("no column {}", name))];
-        let number = |name: &str| field(name).parse::<f64>().unwrap_or_else(|_| panic!("{}: {} is not a number", name, field(name)));
-        let mut lengths = [0.0; 6];
-        for (i, layer) in LAYERS.iter().enumerate() {
-            lengths[i] = number(layer);
-        }
-        stages.push(Stage {
-            launch: field("launch").into(),
-            driver: field("driver").into(),
-            cell: field("cell").into(),
-            rise: field("edge") == "rise",
-            in_slew: number("in_slew"),
-            cell_delay: number("cell_delay"),
-            driver_slew: number("driver_slew"),
-            cap: number("cap"),
-            ceff: field("ceff").parse().unwrap_or(f64::NAN),
-            wire_delay: number("wire_delay"),
-            load_slew: number("load_slew"),
-            load_cell: field("load_cell").into(),
-            lengths,
-            r_ext: number("R_ext"),
-            c_ext: number("Cg_ext") + number("Cc_ext"),
-            elmore_ext: number("elmore_ext"),
-        });
-    }
-    stages
-}
-
-fn segments(stages: &[Stage]) -> Vec<Vec<Stage>> {
-    let mut groups: BTreeMap<String, Vec<Stage>> = BTreeMap::new();
-    for stage in stages {
-        groups.entry(stage.launch.clone()).or_default().push(stage.clone());
-    }
-    groups.into_values().collect()
-}
 
 struct Platform {
     model: CornerModel,
@@ -86,43 +13,18 @@ struct Platform {
 }
 
 fn platform() -> Platform {
-    let flow = std::env::var("FLOW_HOME").expect("FLOW_HOME is not set");
-    let asap7 = format!("{}/platforms/asap7", flow);
-    let mut libraries: Vec<String> = std::fs::read_dir(format!("{}/lib/NLDM", asap7))
-        .unwrap()
-        .filter_map(|e| e.ok())
-        .map(|e| e.path().to_string_lossy().into_owned())
-        .filter(|p| p.contains("_RVT_SS_nldm_2") && (p.contains("INVBUF") || p.contains("SEQ") || p.contains("SIMPLE")))
-        .collect();
-    libraries.sort();
-    let library = busplan::liberty::read_files(&libraries, &[]).unwrap();
-    let names: Vec<String> = read_stages("dmp_ceff_elmore").iter().flat_map(|s| [s.cell.clone(), s.load_cell.clone()]).collect();
-    let mut names: Vec<&str> = names.iter().map(|n| n.as_str()).collect();
-    names.sort();
-    names.dedup();
+    let library = library("SS", &["INVBUF", "SEQ", "SIMPLE"]);
+    let names = stage_cells(&read_stages("late_gap", "dmp_ceff_elmore"));
+    let names: Vec<&str> = names.iter().map(|n| n.as_str()).collect();
     // the split below is that of the bound stage model
     let model = CornerModel::build("slow", &library, &names, 30.0, Pessimism { ceff: false, ..Pessimism::default() }).unwrap();
 
-    let lef = busplan::lef::Lef::read_files(&[format!("{}/lef/asap7_tech_1x_201209.lef", asap7)]).unwrap();
-    let mut technology: Technology = lef.technology;
-    let rc = busplan::rc::read_layer_rc(&format!("{}/setRC.tcl", asap7)).unwrap();
-    let rules = busplan::rc::read_rules(&format!("{}/rcx_patterns.rules", asap7)).unwrap();
-    busplan::rc::apply(&mut technology, &rc, &rules, "M2", "M7", "setRC.tcl").unwrap();
+    let technology = technology();
     let wires = LAYERS.map(|name| {
         let layer = technology.layer(name).unwrap();
         Wire { r: layer.resistance[0], c: layer.capacitance[0], k: layer.coupling[0] }
     });
     Platform { model, wires }
-}
-
-/// NLDM delay of the driver's arc for the output edge OpenSTA took.
-fn edge_delay(timing: &CellTiming, rise: bool, slew: f64, load: f64) -> f64 {
-    let arc = &timing.arcs[0];
-    if rise {
-        arc.rise.lookup(slew, load)
-    } else {
-        arc.fall.lookup(slew, load)
-    }
 }
 
 /// Late model of one stage on the routed lengths, with every layer's own wire and the C per um
@@ -305,8 +207,8 @@ fn edge_path(platform: &Platform, stages: &[Stage], rise: bool) -> f64 {
 #[test]
 fn late_model_bounds_opensta_on_routed_segments() {
     let platform = platform();
-    let stages = read_stages("dmp_ceff_elmore");
-    let arnoldi = read_stages("arnoldi");
+    let stages = read_stages("late_gap", "dmp_ceff_elmore");
+    let arnoldi = read_stages("late_gap", "arnoldi");
     assert!(!stages.is_empty(), "no stage rows");
 
     for (name, wire) in LAYERS.iter().zip(platform.wires.iter()).filter(|(name, _)| ["M4", "M5"].contains(name)) {
@@ -383,7 +285,7 @@ fn late_model_bounds_opensta_on_routed_segments() {
 #[test]
 fn ceff_model_bounds_opensta_on_routed_segments() {
     let platform = platform();
-    let stages = read_stages("dmp_ceff_elmore");
+    let stages = read_stages("late_gap", "dmp_ceff_elmore");
     assert!(!stages.is_empty(), "no stage rows");
     println!("{:<22} {:>7} {:>7} {:>7} {:>6}", "segment (launch)", "OpenSTA", "bound", "ceff", "margin");
     for segment in segments(&stages) {
