@@ -85,9 +85,9 @@ option                        default   meaning
                                         (the flow's ``CAP_MARGIN``)
 ``--max-wire-length UM``      none      longest wire between two planned cells or pins
 ``--local-reach UM``          150       Manhattan distance from a partition's clock pin
-                                        within which a flop next to its port hangs on that
-                                        partition's clock branch (see Clock latency
-                                        assumption)
+                                        within which a stage flop of a wire to or from that
+                                        partition hangs on its clock branch (see Clock
+                                        latency assumption)
 ``--local-latency PS``        100       clock latency below a partition's branch beside its
                                         clock pin, on both clock paths of such a segment
 ``--hold-reach UM``           60        distance before the sink within which hold delay
@@ -662,44 +662,48 @@ Clock latency assumption
 The top-level clock tree is not built when busplan runs, so every check uses one planned latency
 L for every sink of that tree, partition clock pins and stage flops alike. The top-level tree
 gives every partition clock pin its own branch from the stage clock's source (the clock mux
-output, ``u_root/clk_core_o``), and hangs a flop next to a partition port on that partition's
-branch beside its clock pin. busplan follows the same rule for every registered cell it places
-(stage flops and tree node flops):
+output, ``u_root/clk_core_o``), and a local tree below that branch, beside the pin, can clock
+top-level flops as well. busplan decides for every stage flop which branch it hangs on, from the
+flop's planned point alone, and writes the decision into plan.json (``clock.branches``) so
+that the flow hangs the flop there:
 
-1. A cell whose output reaches a partition input port through repeaters only, and that lies
-   within ``--local-reach`` of that partition instance's clock pin ``clk`` (Manhattan
-   distance), hangs on that partition's branch.
-2. Otherwise, a cell whose data input comes from a partition output port through repeaters
-   only, and that lies within ``--local-reach`` of that partition's clock pin, hangs on that
-   partition's branch.
-3. Every other placed cell, and every partition clock pin, has the whole of L below the common
+1. A stage flop of a wire whose sink is a partition port hangs on that partition's branch when
+   its point lies within ``--local-reach`` of that partition instance's clock pin ``clk``
+   (Manhattan distance).
+2. Otherwise, a stage flop of a wire whose source is a partition port hangs on that partition's
+   branch when its point lies within ``--local-reach`` of that partition's clock pin.
+3. Every other stage flop, and every partition clock pin, has the whole of L below the common
    point at the stage clock's source.
 
-A segment between a partition port and a cell that hangs on the same partition has its common
-point on that partition's branch beside the pin (``u_tile_1_0/clk branch``), and only the local
-latency X (``--local-latency``, at most L) lies below it on either clock path, so the derate
-costs (late - early) X. Every other segment has the whole of L below the common point at the
-stage clock's source and pays (late - early) L. The skew allowance S and the uncertainties are
-charged alike in both cases. Note that a segment between two stage flops, even two that hang on
-partition branches, always pays (late - early) L, because the branches share nothing below the
-source.
+A partition port's register hangs on its own partition's branch. A segment whose two registers
+hang on the same partition's branch has its common point on that branch beside the pin
+(``u_tile_1_0/clk branch``), and only the local latency X (``--local-latency``, at most L) lies
+below it on either clock path, so the derate costs (late - early) X. This holds for a segment
+between two stage flops as it does for one between a port and a stage flop. Every other segment
+has the whole of L below the common point at the stage clock's source and pays (late - early)
+L: a segment between a flop on the source partition's branch and one on the sink partition's,
+since two branches share nothing below the source. The skew allowance S and the uncertainties
+are charged alike in both cases.
 
-A cell lands on a free site anywhere in the placement window of its candidate point, up to
-(window cells + 1) x ``--gcell`` + 2 um from the point (18.2 um with the defaults). A point
-counts as within the reach only if it lies that much inside it, and a point counts as possibly
-within the reach of the sink when it lies up to that much outside it. A tree node's cells
-count from the node's position.
+On a wire between two partitions whose length is under about twice the local reach, every
+stage flop therefore hangs on one of the two branches, and only the one segment that crosses
+from the source's branch to the sink's pays (late - early) L; the program puts that segment
+where it is cheapest. The local tree of a branch must then reach up to ``--local-reach`` plus
+the placement window from the pin, and its latency, padding included, must stay within X.
 
-The stage and repeater program decides the anchor of a segment when the segment ends. The
-first stage flop of a chain may still turn out to be its last, and would then hang on the
-sink's branch by rule 1. The segment from the source into the first stage is therefore checked
-with the local latency only where that flop lies within the reach of the source's clock pin and
-not possibly within the reach of the sink's (or the sink is a port of the same partition), and
-with the whole of L otherwise. This is never more optimistic than the anchor the chain finally
-gets, which the plan's segment records and slacks take from the whole chain. A tree node's split
-flop that may drive an endpoint straight, and node 0's collection flop where it may drive the
-root straight, are taken the same way. A collection node's flop behind an OR gate never hangs on
-its input side.
+Where a flop lands in the placement window of its point does not change its branch, since the
+flow takes the branch from plan.json. The decision is known when the flop is placed in the
+program, so a segment is checked with the common point that the chain finally records.
+
+A tree node's register is not a stage flop. Its branch is that of a partition only where a wire
+with no stage joins it to that partition's port and the wire's common point is that
+partition's branch: the split flop of node 0, or a node's split flop that drives an endpoint
+straight, and node 0's collection flop where it drives the root straight or a node's flop of
+one child that an endpoint drives straight. Such a wire counts the node as beside the pin only
+where the node lies within the reach of that pin, less the placement window, and node 0's split
+flop only where it cannot drive an endpoint within the reach plus the window. Every other
+segment at a tree node's register pays L. A collection node's flop behind an OR gate never
+hangs on its input side.
 
 A built tree can only share more of the two paths than this, which moves the common point down
 and lowers the derated part, so no check after clock tree synthesis is tighter than the one
@@ -763,8 +767,10 @@ point with room for the bus's cells, or at the sink. The limit is the first one 
 cell there fails, in the order Liberty limits, the planner's slew target, setup and hold.
 When no partial plan reaches a second stage, the reason goes on with the hold need and setup
 allowance of a segment between two stages and the part of them that the clock below the
-common point takes, (late - early) L at the slow corner and (late - early) times the fast
-latency at the fast corner, because such a segment never takes the local latency. For example, on arrangement A at L = 1,800 ps::
+common point takes: (late - early) L at the slow corner and (late - early) times the fast
+latency at the fast corner, or (late - early) X at both where some stage point of the wire lies
+within the local reach, since such a segment may then have both flops on one branch. For
+example, on arrangement A at L = 1,800 ps::
 
     ...; no partial plan reaches a second stage, and a segment between two stages needs at
     least 230.7 ps of data delay at the fast corner for hold and allows at most 490.1 ps at the
@@ -1083,13 +1089,20 @@ plan.json
       "views": { ... },
       "clock": { "common_point": "u_root/clk_core_o",
                  "latency_ps": { "slow": 1800.0, "fast": 1202.4 },
-                 "source": { "slow": "sdc", "fast": "sdc x 0.668" } },
+                 "source": { "slow": "sdc", "fast": "sdc x 0.668" },
+                 "branches": { "bp_flit_0_0_e_s1": "u_tile_0_0", ... } },
       "changes": [ ... ]
     }
 
 ``options`` holds every setting used, inputs included (file names as given). ``clock`` holds the
 planned latency below the common point at each corner and where it came from (``sdc``,
-``--fast-latency``, the SDC's value times the trunk estimate's ratio, or ``estimate``). Each
+``--fast-latency``, the SDC's value times the trunk estimate's ratio, or ``estimate``), and
+``branches``, the partition instance whose clock branch each added register group hangs on
+(see Clock latency assumption), by group: a stage (``bp_x_s1``, whose flops are
+``bp_x_s1_b0`` and on), or a tree node's register (``bp_cfg_rsp_n2``; a node's request group
+``bp_cfg_req_n0`` stands for the split flops of all its children, ``bp_cfg_req_n0c1_b0`` and
+on). A group that is not named hangs below the common point. busplan stops with an internal
+error rather than name two branches for one group. Each
 link:
 
 ====================  ==================================================================

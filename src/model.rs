@@ -1128,6 +1128,10 @@ pub struct ClockRecord {
     pub common_point: String,
     pub latency_ps: BTreeMap<String, f64>,
     pub source: BTreeMap<String, String>,
+    /// the partition instance whose clock branch each added register group hangs on, by group
+    /// (`bp_x_s1`, `bp_cfg_rsp_n2`); a group not named hangs below the common point
+    #[serde(default)]
+    pub branches: BTreeMap<String, String>,
 }
 
 /// plan.json as written and read.

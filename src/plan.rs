@@ -958,7 +958,9 @@ impl<'a> Ctx<'a> {
         let mut points = vec![wiring.from];
         points.extend(corridor.cells.iter().map(|&c| self.center(c)));
         points.push(wiring.to);
-        let (sure, maybe) = self.local_reach();
+        // a stage flop hangs on a branch by its point alone: the plan names each flop's branch
+        // (clock_branches), so the cell's own place in the window does not decide it
+        let reach = self.inputs.options.local_reach_um;
         let within = |clock: &Option<(String, Point)>, reach: f64| -> Vec<bool> {
             match clock {
                 Some((_, pin)) => points.iter().map(|&p| self.distance_um(p, *pin) <= reach).collect(),
@@ -992,9 +994,10 @@ impl<'a> Ctx<'a> {
             hold_cells: self.hold_cells.clone(),
             hold_run: self.settings.hold_run,
             hold_reach_um: self.inputs.options.hold_reach_um,
-            source_near: within(&wiring.source_clock, sure),
-            sink_near: within(&wiring.sink_clock, sure),
-            sink_maybe: within(&wiring.sink_clock, maybe),
+            source_near: within(&wiring.source_clock, reach),
+            sink_near: within(&wiring.sink_clock, reach),
+            source_branch: wiring.source_clock.is_some(),
+            sink_branch: wiring.sink_clock.is_some(),
             same_partition,
             direct_anchor: wiring.direct_anchor,
             sink_min_from_view: wiring.sink_port.as_ref().map_or(false, |p| p.view.is_some()),
@@ -1066,6 +1069,8 @@ struct Builder<'a> {
     changes: Vec<Change>,
     guides: Vec<NetGuide>,
     budgets: Vec<PortBudget>,
+    /// every partition branch named for each added register group, to find a group given two
+    branches: BTreeMap<String, BTreeSet<String>>,
 }
 
 impl<'a> Builder<'a> {
@@ -1209,6 +1214,35 @@ fn open_link(ctx: &Ctx, bus: &crate::model::Bus, reason: String) -> LinkPlan {
     }
 }
 
+/// The partition branch of each register group of a planned wire that hangs on one: every
+/// stage flop by its capture branch, and a tree node's register at the end of a wire with no
+/// stage where the wire's common point is a partition's branch.
+fn branches(p: &Planned) -> Vec<(String, String)> {
+    let w = &p.wiring;
+    let inst = |anchor: Anchor| match anchor {
+        Anchor::Root => None,
+        Anchor::Source => w.source_clock.as_ref().map(|c| c.0.clone()),
+        Anchor::Sink => w.sink_clock.as_ref().map(|c| c.0.clone()),
+    };
+    let mut out = Vec::new();
+    let segments = &p.solution.segments;
+    for (k, seg) in segments.iter().enumerate().take(segments.len().saturating_sub(1)) {
+        if let Some(partition) = inst(seg.capture_branch) {
+            out.push((format!("bp_{}_s{}", w.id, k + 1), partition));
+        }
+    }
+    if let ([seg], Some(partition)) = (segments.as_slice(), inst(w.direct_anchor)) {
+        debug_assert_eq!(seg.anchor, w.direct_anchor);
+        if w.source_clock.is_none() {
+            out.push((w.from_name.clone(), partition.clone()));
+        }
+        if w.sink_clock.is_none() {
+            out.push((w.to_name.clone(), partition));
+        }
+    }
+    out
+}
+
 /// Segment records and the wire record of one planned wire.
 fn records(ctx: &Ctx, p: &Planned) -> (Vec<SegmentTiming>, WirePlan) {
     let w = &p.wiring;
@@ -1326,6 +1360,7 @@ pub fn run_with(inputs: &Inputs, settings: &Settings) -> Result<Plan> {
         changes: Vec::new(),
         guides: Vec::new(),
         budgets: Vec::new(),
+        branches: BTreeMap::new(),
     };
     let buses = &inputs.buses;
 
@@ -1721,11 +1756,19 @@ pub fn run_with(inputs: &Inputs, settings: &Settings) -> Result<Plan> {
             views.stand_in.push(port.clone());
         }
     }
+    let mut branches = BTreeMap::new();
+    for (group, partitions) in &b.branches {
+        if partitions.len() > 1 {
+            return Err(Error::internal(format!("register group {} hangs on more than one partition branch: {}", group, partitions.iter().cloned().collect::<Vec<_>>().join(", "))));
+        }
+        branches.insert(group.clone(), partitions.iter().next().unwrap().clone());
+    }
     let clock_model = &b.ctx.clock;
     let clock = ClockRecord {
         common_point: clock_model.common_point.clone(),
         latency_ps: [("slow".to_string(), clock_model.latency[0]), ("fast".to_string(), clock_model.latency[1])].into_iter().collect(),
         source: [("slow".to_string(), clock_model.source[0].clone()), ("fast".to_string(), clock_model.source[1].clone())].into_iter().collect(),
+        branches,
     };
     Ok(Plan { links, tree: tree_plan, changes: b.changes, guides: b.guides, budgets: b.budgets, reset, views, clock: Some(clock) })
 }
@@ -2044,6 +2087,9 @@ fn link_of(
         let (segments, wire) = records(&b.ctx, p);
         link.segments.extend(segments);
         link.wires.push(wire);
+        for (group, partition) in branches(p) {
+            b.branches.entry(group).or_default().insert(partition);
+        }
     }
     link.slack_ps = slack;
 
@@ -2351,6 +2397,9 @@ fn finish_tree(
             let (segments, wire) = records(&b.ctx, p);
             link.segments.extend(segments);
             link.wires.push(wire);
+            for (group, partition) in branches(p) {
+                b.branches.entry(group).or_default().insert(partition);
+            }
         }
         link.stages = registers;
         link.slack_ps = slack;

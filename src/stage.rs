@@ -184,7 +184,7 @@ pub struct ModeLimits {
 
 /// Where the common point of a segment's two clock paths lies: at the stage clock source, or
 /// on the clock branch of the source's or the sink's partition beside its clock pin.
-#[derive(Clone, Copy, Debug, PartialEq, Eq, Default)]
+#[derive(Clone, Copy, Debug, PartialEq, Eq, Hash, Default)]
 pub enum Anchor {
     #[default]
     Root,
@@ -229,14 +229,17 @@ pub struct Problem<'a> {
     pub hold_cells: Vec<usize>,
     pub hold_run: usize,
     pub hold_reach_um: f64,
-    /// by line point: a flop there lies within the local reach of the source partition's
-    /// clock pin and takes its data from that partition's output through repeaters only
+    /// by line point: a stage flop there lies within the local reach of the source partition's
+    /// clock pin, and hangs on that branch unless it hangs on the sink's (empty when the source
+    /// is no port)
     pub source_near: Vec<bool>,
-    /// by line point: a flop there lies within the local reach of the sink partition's clock pin
-    /// and drives its input through repeaters only when it is the last
+    /// by line point: a stage flop there lies within the local reach of the sink partition's
+    /// clock pin, and so hangs on that partition's branch
     pub sink_near: Vec<bool>,
-    /// by line point: a last flop there may hang on the sink partition's branch
-    pub sink_maybe: Vec<bool>,
+    /// the source and the sink are partition ports, whose registers hang on their partition's
+    /// branch
+    pub source_branch: bool,
+    pub sink_branch: bool,
     /// source and sink are ports of the same partition instance
     pub same_partition: bool,
     /// the common point of a segment with no stage (a tree node flop beside its partition)
@@ -348,8 +351,8 @@ struct Label {
     stages: u32,
     odd: bool,
     from_source: bool,
-    /// the last stage flop lies within the sink's local reach
-    near_sink: bool,
+    /// the branch that the segment's launching register hangs on
+    start: Anchor,
     state: State,
     /// shared until a capture changes it, since most steps only add a repeater
     worst: std::rc::Rc<[f64]>,
@@ -377,6 +380,8 @@ pub struct SegmentSlack {
     pub setup_time: f64,
     pub hold_time: f64,
     pub anchor: Anchor,
+    /// the branch that the capturing register hangs on (Sink at a partition port)
+    pub capture_branch: Anchor,
 }
 
 #[derive(Clone, Debug, PartialEq)]
@@ -550,29 +555,55 @@ impl<'a> Problem<'a> {
         (setup, hold)
     }
 
-    /// Common point of a segment as the program checks it, from what is known when the
-    /// segment ends at `point`. A first flop may still become the last one and then hang on
-    /// the sink's branch, so it counts as the source's only where that cannot happen.
-    fn checked_anchor(&self, from_source: bool, at_sink: bool, point: usize, near_sink: bool) -> Anchor {
-        match (from_source, at_sink) {
-            (true, true) => self.direct_anchor,
-            (true, false) if near(&self.source_near, point) && (self.same_partition || !near(&self.sink_maybe, point)) => Anchor::Source,
-            (false, true) if near_sink => Anchor::Sink,
+    /// Branch that a stage flop at `point` hangs on: the sink partition's where the point lies
+    /// within its local reach, else the source partition's where it lies within that one's,
+    /// else the stage clock's source. Where a flop hangs follows from its point alone.
+    fn hang(&self, point: usize) -> Anchor {
+        if near(&self.sink_near, point) {
+            Anchor::Sink
+        } else if near(&self.source_near, point) {
+            Anchor::Source
+        } else {
+            Anchor::Root
+        }
+    }
+
+    /// Branch of the register that launches the chain.
+    fn source_hang(&self) -> Anchor {
+        if self.source_branch {
+            Anchor::Source
+        } else {
+            Anchor::Root
+        }
+    }
+
+    /// Branch of the register that captures a segment ending at `point`.
+    fn end_hang(&self, at_sink: bool, point: usize) -> Anchor {
+        match at_sink {
+            true if self.sink_branch => Anchor::Sink,
+            true => Anchor::Root,
+            false => self.hang(point),
+        }
+    }
+
+    /// Common point of a segment from a register on branch `start` to one on branch `end`:
+    /// the branch when both hang on the same partition, else the stage clock's source.
+    fn common(&self, start: Anchor, end: Anchor) -> Anchor {
+        match (start, end) {
+            (Anchor::Root, _) | (_, Anchor::Root) => Anchor::Root,
+            (a, b) if a == b => a,
+            _ if self.same_partition => Anchor::Source,
             _ => Anchor::Root,
         }
     }
 
-    /// Common point of a segment of a whole chain from `start` to `end`. The first flop hangs on
-    /// the sink's branch when it is also the last and lies within the sink's reach, since the
-    /// output side is decided first.
-    fn anchor(&self, from_source: bool, at_sink: bool, start: usize, end: usize, last_flop: bool) -> Anchor {
-        match (from_source, at_sink) {
-            (true, true) => self.direct_anchor,
-            (true, false) if last_flop && !self.same_partition && near(&self.sink_maybe, end) => Anchor::Root,
-            (true, false) if near(&self.source_near, end) => Anchor::Source,
-            (false, true) if near(&self.sink_near, start) => Anchor::Sink,
-            _ => Anchor::Root,
+    /// Common point of a segment that starts on branch `start` and ends at `point` (the sink
+    /// with `at_sink`). A segment with no stage takes the wire's own common point.
+    fn anchor(&self, from_source: bool, at_sink: bool, start: Anchor, point: usize) -> Anchor {
+        if from_source && at_sink {
+            return self.direct_anchor;
         }
+        self.common(start, self.end_hang(at_sink, point))
     }
 
     /// Whether any segment of a kind can have its common point beside a partition pin, for
@@ -580,9 +611,9 @@ impl<'a> Problem<'a> {
     fn kind_local(&self, kind: Kind) -> bool {
         match kind {
             Kind::Direct => self.direct_anchor != Anchor::Root,
-            Kind::First => self.sites.iter().any(|s| near(&self.source_near, s.0) || (self.same_partition && near(&self.sink_near, s.0))),
-            Kind::Last => self.sites.iter().any(|s| near(&self.sink_near, s.0)),
-            Kind::Middle => false,
+            Kind::First => self.sites.iter().any(|s| self.common(self.source_hang(), self.hang(s.0)) != Anchor::Root),
+            Kind::Middle => self.sites.iter().any(|s| self.hang(s.0) != Anchor::Root),
+            Kind::Last => self.sites.iter().any(|s| self.common(self.hang(s.0), self.end_hang(true, s.0)) != Anchor::Root),
         }
     }
 
@@ -618,6 +649,56 @@ impl<'a> Problem<'a> {
         (setup, hold, [state.arrival + gate_late, state.early_arrival + gate_early, setup_time, hold_time])
     }
 
+    fn bound(&self) -> Bound {
+        let slews = [0.0, 5.0, 10.0, 20.0, 50.0, 100.0, 200.0];
+        let setup_floor = self
+            .flops
+            .iter()
+            .copied()
+            .chain(match self.sink {
+                Sink::Flop { cell, .. } | Sink::Or { flop: cell, .. } => Some(cell),
+                Sink::Port { .. } => None,
+            })
+            .flat_map(|f| slews.iter().map(move |&s| (f, s)))
+            .map(|(f, s)| self.slow.cells[f].setup_time(s, self.slow.clock_slew))
+            .fold(0.0, f64::min);
+        let points = self.line.points();
+        let mut source_ahead = vec![false; points];
+        let mut sink_ahead = vec![false; points];
+        for &(site, _) in &self.sites {
+            match self.hang(site) {
+                Anchor::Source => source_ahead[..=site].iter_mut().for_each(|f| *f = true),
+                Anchor::Sink => sink_ahead[..=site].iter_mut().for_each(|f| *f = true),
+                Anchor::Root => {}
+            }
+        }
+        let per_um = self.least_delay_per_um();
+        let length = self.line.length();
+        let tail_late = self.line.at.iter().map(|&a| if per_um.is_finite() { per_um * (length - a).max(0.0) } else { 0.0 }).collect();
+        Bound { setup_floor, tail_late, source_ahead, sink_ahead }
+    }
+
+    /// Whether a plan whose open segment started on branch `start` and has `arrival` of late
+    /// delay at `point` can still meet setup somewhere ahead in every mode: at the latest
+    /// capture of any kind, with the least setup time, and with the local latency where a
+    /// stage point ahead or the sink shares its branch. Never false for a plan that can close.
+    fn alive(&self, bound: &Bound, from_source: bool, start: Anchor, point: usize, arrival: f64) -> bool {
+        let local_stage = match start {
+            Anchor::Root => false,
+            Anchor::Source => near(&bound.source_ahead, point),
+            Anchor::Sink => near(&bound.sink_ahead, point),
+        };
+        let local_sink = if from_source { self.direct_anchor != Anchor::Root } else { self.common(start, self.end_hang(true, point)) != Anchor::Root };
+        let tail = bound.tail_late.get(point).copied().unwrap_or(0.0);
+        self.modes.iter().all(|m| {
+            let launch = if from_source { m.source_launch } else { m.stage_launch };
+            let gain = |local: bool| if local { m.local_setup_gain } else { 0.0 };
+            // a stage flop may capture here, the sink only after the rest of the line
+            let capture = (m.stage_capture + gain(local_stage)).max(m.sink_capture + gain(local_sink) - m.late * tail);
+            launch + m.late * arrival + bound.setup_floor <= capture + 1e-6
+        })
+    }
+
     /// Labels of every candidate node (node 0 is the source) and of the sink.
     /// The cell of every slot of a node, and for a slot that stacks one more hold cell onto
     /// another slot of the same point, that slot and the run length it makes.
@@ -637,6 +718,7 @@ impl<'a> Problem<'a> {
 
     fn labels(&self) -> (Vec<usize>, Vec<usize>, Vec<Vec<Vec<Label>>>, Vec<Label>) {
         let (elements, stacked) = self.slots();
+        let bound = self.bound();
         let last = self.line.points() - 1;
         let mut points = vec![0];
         points.extend(self.sites.iter().map(|s| s.0));
@@ -647,7 +729,7 @@ impl<'a> Problem<'a> {
             stages: 0,
             odd: false,
             from_source: true,
-            near_sink: false,
+            start: self.source_hang(),
             state: self.launch_state(),
             worst: vec![f64::INFINITY; 2 * modes].into(),
             back: None,
@@ -659,11 +741,11 @@ impl<'a> Problem<'a> {
             let mut slots: Vec<Vec<Label>> = Vec::with_capacity(elements.len());
             for (slot, &cell) in elements.iter().enumerate() {
                 let labels = match stacked[slot] {
-                    Some((previous, run)) if near_sink && self.fits_run(cell, room, run) => self.stack(&slots[previous], node, previous, point, cell),
+                    Some((previous, run)) if near_sink && self.fits_run(cell, room, run) => self.stack(&slots[previous], node, previous, point, cell, &bound),
                     Some(_) => Vec::new(),
                     None if self.fits(cell, room) => {
                         let first_ok = self.first_within_um.map_or(true, |d| self.line.at[point] <= d);
-                        self.arrive(&nodes, &points, &elements, node, point, Some(cell), first_ok)
+                        self.arrive(&nodes, &points, &elements, node, point, Some(cell), first_ok, &bound)
                     }
                     None => Vec::new(),
                 };
@@ -672,7 +754,7 @@ impl<'a> Problem<'a> {
             nodes.push(slots);
         }
 
-        let finals = self.arrive(&nodes, &points, &elements, points.len(), last, None, self.first_within_um.is_none());
+        let finals = self.arrive(&nodes, &points, &elements, points.len(), last, None, self.first_within_um.is_none(), &bound);
         (elements, points, nodes, finals)
     }
 
@@ -685,14 +767,14 @@ impl<'a> Problem<'a> {
     }
 
     /// One more hold cell after each plan of a slot at the same point, with no wire between.
-    fn stack(&self, below: &[Label], node: usize, slot: usize, point: usize, cell: usize) -> Vec<Label> {
+    fn stack(&self, below: &[Label], node: usize, slot: usize, point: usize, cell: usize, bound: &Bound) -> Vec<Label> {
         let timing = &self.slow.cells[cell];
         let (load, fast_load) = (timing.input_cap, self.fast.cells[cell].input_cap_min);
         let mut out: Vec<Label> = Vec::new();
         let mut steps = Steps::default();
         for (index, label) in below.iter().enumerate() {
             let state = steps.drive(self, Driver::Cell(cell), &label.state, point, point, load, fast_load, timing.max_transition);
-            if state.slew > self.max_slew || !state.limit_slew.is_finite() {
+            if state.slew > self.max_slew || !state.limit_slew.is_finite() || !self.alive(bound, label.from_source, label.start, point, state.arrival) {
                 continue;
             }
             out.push(Label { cells: label.cells + 1, odd: label.odd ^ timing.inverting, state, back: Some((node, slot, index)), ..label.clone() });
@@ -783,11 +865,9 @@ impl<'a> Problem<'a> {
         best.map(|b| (b, within))
     }
 
-    /// Least late delay of any chain over the whole line from the source: the source's own
-    /// hop carries at least its wire's Elmore delay, and every repeater hop at least the delay per
-    /// um of the best repeater at its best span within the slew target.
-    fn least_line_delay(&self) -> f64 {
-        let length = self.line.length();
+    /// Least late delay per um of any repeater hop: the best repeater at its best span within
+    /// the slew target, on the line's cheapest wire piece; infinite when no hop meets the target.
+    fn least_delay_per_um(&self) -> f64 {
         let wire = (0..self.line.points().saturating_sub(1))
             .filter(|&i| self.line.at[i + 1] > self.line.at[i])
             .map(|i| self.line.late_piece(i))
@@ -811,6 +891,22 @@ impl<'a> Problem<'a> {
                 span += step;
             }
         }
+        per_um
+    }
+
+    /// Least late delay of any chain over the whole line from the source: the source's own
+    /// hop carries at least its wire's Elmore delay, and every repeater hop at least the delay per
+    /// um of the best repeater at its best span within the slew target.
+    fn least_line_delay(&self) -> f64 {
+        let length = self.line.length();
+        let wire = (0..self.line.points().saturating_sub(1))
+            .filter(|&i| self.line.at[i + 1] > self.line.at[i])
+            .map(|i| self.line.late_piece(i))
+            .filter(|w| w.c > 0.0)
+            .min_by(|a, b| (a.r * a.c * (1.0 + a.k)).total_cmp(&(b.r * b.c * (1.0 + b.k))));
+        let Some(wire) = wire else { return 0.0 };
+        let per_um = self.least_delay_per_um();
+        let step = 5.0;
         let mut best = f64::INFINITY;
         let mut first: f64 = 0.0;
         while first <= length.min(self.max_span_um) + 1e-9 {
@@ -1027,7 +1123,7 @@ impl<'a> Problem<'a> {
                     } else if state.slew > self.max_slew && !self.port_hop(driver) {
                         (2, format!("slew {:.0} ps > the planner's {:.0} ps", state.slew, self.max_slew))
                     } else if cell.map_or(true, |c| self.slow.cells[c].role == Role::Flop) {
-                        let local = self.checked_anchor(label.from_source, cell.is_none(), to_point, label.near_sink) != Anchor::Root;
+                        let local = self.anchor(label.from_source, cell.is_none(), label.start, to_point) != Anchor::Root;
                         let (setup, hold) = self.capture(&state, label.from_source, cell.is_none(), cell.unwrap_or(0), local);
                         let (m, worst) = setup.iter().enumerate().min_by(|a, b| a.1.partial_cmp(b.1).unwrap()).unwrap();
                         let (mh, worst_hold) = hold.iter().enumerate().min_by(|a, b| a.1.partial_cmp(b.1).unwrap()).unwrap();
@@ -1049,7 +1145,7 @@ impl<'a> Problem<'a> {
         }
         let mut text = format!("{}, {}", hop, best.1);
         // a plan of two or more stages needs a segment between two stages, whose clock paths
-        // share nothing below the stage clock source
+        // share only a partition's branch, and only where a stage point lies within its reach
         let most = nodes.iter().flatten().flatten().map(|l| l.stages).max().unwrap_or(0);
         if most < 2 && self.max_stages >= 2 {
             if let Some(w) = self.windows().into_iter().find(|w| w.kind == Kind::Middle) {
@@ -1059,10 +1155,11 @@ impl<'a> Problem<'a> {
                     w.need, w.allow, m.name
                 ));
                 if let Some([l, lf]) = self.latency {
+                    let (gain, gain_fast) = if self.kind_local(Kind::Middle) { (m.local_setup_gain, m.local_hold_gain) } else { (0.0, 0.0) };
                     text.push_str(&format!(
                         ", of which the clock below the common point takes {:.1} ps at the slow corner and {:.1} ps at the fast corner",
-                        (m.late - m.early) * l,
-                        (m.late - m.early) * lf
+                        (m.late - m.early) * l - gain,
+                        (m.late - m.early) * lf - gain_fast
                     ));
                 }
             }
@@ -1099,7 +1196,8 @@ impl<'a> Problem<'a> {
             .collect()
     }
 
-    fn arrive(&self, nodes: &[Vec<Vec<Label>>], points: &[usize], elements: &[usize], node: usize, point: usize, cell: Option<usize>, first_ok: bool) -> Vec<Label> {
+    #[allow(clippy::too_many_arguments)]
+    fn arrive(&self, nodes: &[Vec<Vec<Label>>], points: &[usize], elements: &[usize], node: usize, point: usize, cell: Option<usize>, first_ok: bool, bound: &Bound) -> Vec<Label> {
         let (load, fast_load, load_max_transition) = match cell {
             Some(c) => (self.slow.cells[c].input_cap, self.fast.cells[c].input_cap_min, self.slow.cells[c].max_transition),
             None => (self.sink_cap(), self.fast_sink_cap(), self.sink_max_transition()),
@@ -1124,12 +1222,17 @@ impl<'a> Problem<'a> {
                     if (state.slew > self.max_slew && !self.port_hop(driver)) || !state.limit_slew.is_finite() {
                         continue;
                     }
+                    // a plan whose segment can no longer meet setup anywhere ahead is dropped,
+                    // or it would crowd out live plans of its stage count
+                    if cell.is_some() && !is_flop && !self.alive(bound, label.from_source, label.start, point, state.arrival) {
+                        continue;
+                    }
                     let mut next = Label {
                         cells: label.cells,
                         stages: label.stages,
                         odd: label.odd,
                         from_source: label.from_source,
-                        near_sink: label.near_sink,
+                        start: label.start,
                         state,
                         worst: label.worst.clone(),
                         back: Some((from, slot, index)),
@@ -1142,7 +1245,7 @@ impl<'a> Problem<'a> {
                         None => {}
                     }
                     if is_flop || cell.is_none() {
-                        let local = self.checked_anchor(label.from_source, cell.is_none(), point, label.near_sink) != Anchor::Root;
+                        let local = self.anchor(label.from_source, cell.is_none(), label.start, point) != Anchor::Root;
                         let (setup, hold) = self.capture(&state, label.from_source, cell.is_none(), cell.unwrap_or(0), local);
                         if setup.iter().chain(hold.iter()).any(|s| *s < 0.0) {
                             continue;
@@ -1159,7 +1262,7 @@ impl<'a> Problem<'a> {
                                 continue;
                             }
                             next.from_source = false;
-                            next.near_sink = near(&self.sink_near, point);
+                            next.start = self.hang(point);
                             next.state = self.launch_state();
                         }
                     }
@@ -1182,10 +1285,10 @@ impl<'a> Problem<'a> {
         let out = sorted(out, |l| (l.cells, l.state.arrival));
         // only plans of the same stage count and polarity can dominate each other
         let mut kept: Vec<Label> = Vec::new();
-        let mut groups: std::collections::HashMap<(u32, bool), Vec<usize>> = std::collections::HashMap::new();
+        let mut groups: std::collections::HashMap<(u32, bool, Anchor), Vec<usize>> = std::collections::HashMap::new();
         let mut slow: Vec<Label> = Vec::new();
         for label in out {
-            let group = groups.entry((label.stages, label.odd)).or_default();
+            let group = groups.entry((label.stages, label.odd, label.start)).or_default();
             if group.iter().any(|&k| dominates(&kept[k], &label)) {
                 continue;
             }
@@ -1196,10 +1299,21 @@ impl<'a> Problem<'a> {
                 slow.push(label);
             }
         }
-        // latest early arrival first
-        for label in sorted(slow, |l| -l.state.early_arrival) {
-            let group = groups.entry((label.stages, label.odd)).or_default();
-            if group.len() >= self.labels_per_node + self.hold_labels || group.iter().any(|&k| dominates(&kept[k], &label)) {
+        // then the earliest late arrival, whose segment can run farthest, and the latest early
+        // arrival, which short segments need to close hold
+        let mut late: Vec<Label> = Vec::new();
+        for label in sorted(slow, |l| l.state.arrival) {
+            let group = groups.entry((label.stages, label.odd, label.start)).or_default();
+            if group.len() >= self.labels_per_node + ARRIVAL_LABELS || group.iter().any(|&k| dominates(&kept[k], &label)) {
+                late.push(label);
+                continue;
+            }
+            group.push(kept.len());
+            kept.push(label);
+        }
+        for label in sorted(late, |l| -l.state.early_arrival) {
+            let group = groups.entry((label.stages, label.odd, label.start)).or_default();
+            if group.len() >= self.labels_per_node + ARRIVAL_LABELS + self.hold_labels || group.iter().any(|&k| dominates(&kept[k], &label)) {
                 continue;
             }
             group.push(kept.len());
@@ -1253,11 +1367,11 @@ impl<'a> Problem<'a> {
         let mut from_point = 0;
         let mut segment_start = 0;
         let mut from_source = true;
+        let mut start = self.source_hang();
         let mut odd = false;
         let mut stages = 0;
         let mut segments = Vec::new();
         let last = self.line.points() - 1;
-        let flops = placed.iter().filter(|p| self.slow.cells[p.cell].role == Role::Flop).count() as u32;
 
         let mut chain: Vec<Option<Placed>> = placed.iter().map(|p| Some(*p)).collect();
         chain.push(None);
@@ -1275,10 +1389,12 @@ impl<'a> Problem<'a> {
             }
             let is_flop = item.map_or(false, |p| self.slow.cells[p.cell].role == Role::Flop);
             if is_flop || item.is_none() {
-                let anchor = self.anchor(from_source, item.is_none(), segment_start, point, stages + 1 == flops);
+                let anchor = self.anchor(from_source, item.is_none(), start, point);
                 let (setup, hold, [late, early, setup_time, hold_time]) = self.capture_figures(&state, from_source, item.is_none(), item.map_or(0, |p| p.cell), anchor != Anchor::Root);
-                segments.push(SegmentSlack { from_point: segment_start, to_point: point, setup, hold, late, early, setup_time, hold_time, anchor });
+                let capture_branch = self.end_hang(item.is_none(), point);
+                segments.push(SegmentSlack { from_point: segment_start, to_point: point, setup, hold, late, early, setup_time, hold_time, anchor, capture_branch });
                 state = self.launch_state();
+                start = capture_branch;
                 from_source = false;
                 segment_start = point;
             }
@@ -1296,6 +1412,19 @@ impl<'a> Problem<'a> {
         }
         Some(Solution { stages, cells: placed.len() as u32, placed: placed.to_vec(), segments })
     }
+}
+
+/// Plans kept beyond the cheapest for their earliest late arrival, in each group of a point.
+const ARRIVAL_LABELS: usize = 2;
+
+/// What a plan's open segment can still reach: the least setup time of any capture, and by
+/// line point whether a stage point at or after it hangs on the source's or the sink's branch.
+struct Bound {
+    setup_floor: f64,
+    /// least late delay from each line point to the sink
+    tail_late: Vec<f64>,
+    source_ahead: Vec<bool>,
+    sink_ahead: Vec<bool>,
 }
 
 fn near(flags: &[bool], point: usize) -> bool {
@@ -1319,7 +1448,7 @@ fn dominates(a: &Label, b: &Label) -> bool {
     a.stages == b.stages
         && a.odd == b.odd
         && a.from_source == b.from_source
-        && (a.near_sink || !b.near_sink)
+        && (a.start == b.start || b.start == Anchor::Root)
         && a.cells <= b.cells
         && a.state.arrival <= b.state.arrival + 1e-9
         && a.state.slew <= b.state.slew + 1e-9
@@ -1392,7 +1521,8 @@ mod tests {
             hold_reach_um: 0.0,
             source_near: vec![],
             sink_near: vec![],
-            sink_maybe: vec![],
+            source_branch: true,
+            sink_branch: true,
             same_partition: false,
             direct_anchor: Anchor::Root,
             sink_min_from_view: false,
@@ -1676,49 +1806,61 @@ mod tests {
         let length = line.length();
         p.source_near = line.at.iter().map(|&a| a <= 100.0).collect();
         p.sink_near = line.at.iter().map(|&a| length - a <= 100.0).collect();
-        p.sink_maybe = p.sink_near.clone();
         let plans = p.solve();
         assert!(!plans.is_empty(), "{:?}", p.solve_and_explain().1);
+        let hang = |point: usize| {
+            if p.sink_near[point] {
+                Anchor::Sink
+            } else if p.source_near[point] {
+                Anchor::Source
+            } else {
+                Anchor::Root
+            }
+        };
         for plan in &plans {
             assert_eq!(p.evaluate(&plan.placed).as_ref(), Some(plan));
             let last = plan.segments.len() - 1;
             for (k, seg) in plan.segments.iter().enumerate() {
-                let expected = if k == 0 && p.source_near[seg.to_point] {
-                    Anchor::Source
-                } else if k == last && k > 0 && p.sink_near[seg.from_point] {
-                    Anchor::Sink
-                } else {
-                    Anchor::Root
-                };
+                let start = if k == 0 { Anchor::Source } else { hang(seg.from_point) };
+                let end = if k == last { Anchor::Sink } else { hang(seg.to_point) };
+                let expected = if start == end { start } else { Anchor::Root };
                 assert_eq!(seg.anchor, expected, "segment {} of {:?}", k, plan);
+                assert_eq!(seg.capture_branch, end, "segment {} of {:?}", k, plan);
             }
             assert!(plan.segments.iter().any(|s| s.anchor != Anchor::Root));
         }
     }
 
     #[test]
-    fn a_first_flop_that_may_be_the_last_is_not_taken_beside_the_source() {
+    fn a_flop_hangs_on_the_sink_branch_first_and_segments_share_a_branch_only_within_one() {
         let corner = test_corner();
         let line = straight(100.0, 10.0);
         let mut p = problem(&corner, &corner, &line, 900.0, vec![0]);
-        let all = vec![true; line.points()];
-        p.source_near = all.clone();
-        p.sink_near = all.clone();
-        p.sink_maybe = all;
-        let one = [Placed { point: 5, cell: 0 }];
+        p.source_near = line.at.iter().map(|&a| a <= 50.0).collect();
+        p.sink_near = line.at.iter().map(|&a| a >= 30.0).collect();
+        let anchors = |p: &Problem, placed: &[Placed]| -> Vec<Anchor> { p.evaluate(placed).unwrap().segments.iter().map(|s| s.anchor).collect() };
+        // a single flop within both reaches hangs on the sink's branch
+        let one = [Placed { point: 4, cell: 0 }];
+        assert_eq!(anchors(&p, &one), vec![Anchor::Root, Anchor::Sink]);
         let plan = p.evaluate(&one).unwrap();
-        assert_eq!((plan.segments[0].anchor, plan.segments[1].anchor), (Anchor::Root, Anchor::Sink));
-        assert_eq!(p.checked_anchor(true, false, 5, false), Anchor::Root);
-        let two = [Placed { point: 3, cell: 0 }, Placed { point: 7, cell: 0 }];
-        let plan = p.evaluate(&two).unwrap();
-        let anchors: Vec<Anchor> = plan.segments.iter().map(|s| s.anchor).collect();
-        assert_eq!(anchors, vec![Anchor::Source, Anchor::Root, Anchor::Sink]);
+        assert_eq!((plan.segments[0].capture_branch, plan.segments[1].capture_branch), (Anchor::Sink, Anchor::Sink));
+        // flops on the sink's branch share it with the sink, and one within the source's reach
+        // alone hangs on the source's
+        let three = [Placed { point: 2, cell: 0 }, Placed { point: 5, cell: 0 }, Placed { point: 8, cell: 0 }];
+        assert_eq!(anchors(&p, &three), vec![Anchor::Source, Anchor::Root, Anchor::Sink, Anchor::Sink]);
+        // a flop beyond both reaches hangs below the stage clock's source
+        p.sink_near = line.at.iter().map(|&a| a >= 80.0).collect();
+        let gap = [Placed { point: 3, cell: 0 }, Placed { point: 6, cell: 0 }, Placed { point: 9, cell: 0 }];
+        assert_eq!(anchors(&p, &gap), vec![Anchor::Source, Anchor::Root, Anchor::Root, Anchor::Sink]);
+        // a source that is no partition port has no branch
+        p.source_branch = false;
+        assert_eq!(anchors(&p, &gap), vec![Anchor::Root, Anchor::Root, Anchor::Root, Anchor::Sink]);
 
-        // both ends on one partition: the flop hangs on its branch either way
+        // both ends on one partition: a flop within either reach shares that branch
+        p.source_branch = true;
         p.same_partition = true;
-        let plan = p.evaluate(&one).unwrap();
-        assert_eq!((plan.segments[0].anchor, plan.segments[1].anchor), (Anchor::Source, Anchor::Sink));
-        assert_eq!(p.checked_anchor(true, false, 5, false), Anchor::Source);
+        assert_eq!(anchors(&p, &gap), vec![Anchor::Source, Anchor::Root, Anchor::Root, Anchor::Sink]);
+        assert_eq!(anchors(&p, &one), vec![Anchor::Source, Anchor::Source]);
     }
 
     #[test]
