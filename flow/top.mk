@@ -146,8 +146,8 @@ define top_stages
 	  sh -c 'cp $(TOP_BUILD)/$(1)/start.odb $(call TOP_RESULTS,$(1))/2_floorplan.odb && \
 	    cp flow/top/chip_func.sdc $(call TOP_RESULTS,$(1))/2_floorplan.sdc && \
 	    $(call TOP_ORFS,$(1)) do-place > $(TOP_BUILD)/$(1)/place.log 2>&1'
-	$(TOP_STAGE) $(TOP_BUILD)/$(1)/stamps/cts.stamp "$(call TOP_RESULTS,$(1))/3_place.odb $(TOP_CTS_INPUTS)" \
-	  sh -c '$(call TOP_ORFS,$(1)) do-cts SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL=$(CURDIR)/flow/top/post_cts.tcl > $(TOP_BUILD)/$(1)/cts.log 2>&1'
+	$(TOP_STAGE) $(TOP_BUILD)/$(1)/stamps/cts.stamp "$(call TOP_RESULTS,$(1))/3_place.odb $(TOP_CTS_INPUTS)$(if $(filter plan,$(1)), $(TOP_BUILD)/plan/busplan/plan.json)" \
+	  sh -c '$(if $(filter plan,$(1)),TOP_CLOCK_PLAN=$(TOP_BUILD)/plan/busplan/plan.json) $(call TOP_ORFS,$(1)) do-cts SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL=$(CURDIR)/flow/top/post_cts.tcl > $(TOP_BUILD)/$(1)/cts.log 2>&1'
 	$(TOP_STAGE) $(TOP_BUILD)/$(1)/stamps/route.stamp "$(call TOP_RESULTS,$(1))/4_cts.odb $(TOP_ROUTE_INPUTS)$(if $(filter plan,$(1)), plan=$(subst $(TOP_SPACE),_,$(TOP_PLAN_ROUTE_ARGS)))" \
 	  sh -c '$(if $(filter plan,$(1)),$(TOP_PLAN_ROUTE_ARGS)) GRT_SPEF=$(call TOP_RESULTS,$(1))/5_1_grt.spef GRT_NETLIST=$(call TOP_RESULTS,$(1))/5_1_grt.v \
 	    $(call TOP_ORFS,$(1)) do-route PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/top/pre_grt.tcl \
@@ -237,7 +237,7 @@ TOP_PLAN_INPUTS = --lef $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef --lef $(TOP
 	  --sdc func=flow/top/chip_func.sdc --sdc test=flow/top/chip_test.sdc \
 	  $(foreach f,$(TOP_PARTITION_SDCS),--partition-sdc $(f)) \
 	  --rc $(TOP_PLATFORM)/setRC.tcl --rules $(TOP_PLATFORM)/rcx_patterns.rules --bus flow/top/chip_a.bus \
-	  --local-reach 200 --local-latency 150 --hold-reach 5000 --time-limit 7200
+	  --local-reach 700 --local-latency 500 --hold-reach 5000 --time-limit 7200
 top-plan: top-floorplan
 	mkdir -p $(TOP_BUILD)/plan
 	CARGO_TARGET_DIR=$(TOP_BUILD)/cargo cargo build --release --quiet

@@ -19,7 +19,13 @@
 # corners, and at a partition input the 200 ps hold budget and setup then leave no window. Leaves
 # hung straight on the pin's net made it a star of up to 33 loads over 400 um, whose leaves took
 # up to 1.2 ns, and six-leaf branch buffers on it still took up to 492 ps.
-proc ::clock_tree {root_name cell spacing group_size local_reach} {
+#
+# branches, when not empty, is busplan's clock.branches from plan.json: the partition whose local
+# tree each added register group hangs on. Every flop that busplan added (bp_*) then hangs where
+# the plan says, wherever placement put it, and below the root when its group is not named;
+# only other flops follow the rule above. A tree node's request group (bp_cfg_req_n0) names the
+# split flops of all its children (bp_cfg_req_n0c1_b0).
+proc ::clock_tree {root_name cell spacing group_size local_reach {branches {}}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
@@ -73,6 +79,7 @@ proc ::clock_tree {root_name cell spacing group_size local_reach} {
   }
   set local [dict create]
   set cells [dict create]
+  set planned_local 0
   foreach inst [$block getInsts] {
     set inst_master [$inst getMaster]
     if {[$inst_master getType] eq "BLOCK" || ![$inst_master isSequential]} continue
@@ -83,12 +90,20 @@ proc ::clock_tree {root_name cell spacing group_size local_reach} {
     if {$clock eq ""} continue
     lassign [$inst getLocation] x y
     set anchor ""
-    foreach partition [adjacent_partitions $inst] {
-      if {![dict exists $pins $partition]} continue
-      lassign [dict get $pins $partition] px py
-      if {abs($px - $x) + abs($py - $y) <= $local_reach * $dbu} {
-        set anchor $partition
-        break
+    if {[dict size $branches] && [string match bp_* [$inst getName]]} {
+      set anchor [planned_branch $branches [$inst getName]]
+      if {$anchor ne "" && ![dict exists $pins $anchor]} {
+        error "clock: [$inst getName] hangs on $anchor in the plan, which has no clock pin"
+      }
+      if {$anchor ne ""} { incr planned_local }
+    } else {
+      foreach partition [adjacent_partitions $inst] {
+        if {![dict exists $pins $partition]} continue
+        lassign [dict get $pins $partition] px py
+        if {abs($px - $x) + abs($py - $y) <= $local_reach * $dbu} {
+          set anchor $partition
+          break
+        }
       }
     }
     if {$anchor ne ""} {
@@ -145,7 +160,33 @@ proc ::clock_tree {root_name cell spacing group_size local_reach} {
   set removed [remove_dead_clock_buffers $block]
   global_connect
   puts "clock: tree of $tree_count(buffers) buffers to [dict size $pins] partition pins and $groups flop groups;\
-    $local_flops flops on $local_leaves leaves below their partition's pin buffer; $removed stock tree buffers removed"
+    $local_flops flops on $local_leaves leaves below their partition's pin buffer ($planned_local by the plan's branches);\
+    $removed stock tree buffers removed"
+}
+
+# The partition that the plan hangs an added flop on, or "" for the root: its group is its name
+# without the bit suffix, or for a tree node's split flop also without the child's slot.
+proc ::planned_branch {branches name} {
+  if {![regexp {^(.*)_b[0-9]+$} $name -> group]} { return "" }
+  set found {}
+  if {[dict exists $branches $group]} { lappend found [dict get $branches $group] }
+  if {[regexp {^(.*_n[0-9]+)c[0-9]+$} $group -> node] && [dict exists $branches $node]} {
+    lappend found [dict get $branches $node]
+  }
+  set found [lsort -unique $found]
+  if {[llength $found] > 1} { error "clock: the plan hangs $name on more than one partition: $found" }
+  return [lindex $found 0]
+}
+
+# clock.branches of a plan.json, or an empty dict when path is empty
+proc ::plan_branches {path} {
+  if {$path eq ""} { return {} }
+  package require json
+  set channel [open $path]
+  set plan [json::json2dict [read $channel]]
+  close $channel
+  if {![dict exists $plan clock branches]} { error "clock: $path has no clock.branches" }
+  return [dict get $plan clock branches]
 }
 
 # flops of each grid cell (a dict of cell to {x y term} members) in groups of at most size

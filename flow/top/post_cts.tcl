@@ -5,11 +5,18 @@ source [file join [file dirname [info script]] balance.tcl]
 # 100 um on M5 (OpenSTA on a 12-stage chain), and the tree's latency sets the derated part of
 # every segment. A buffer drives at most 150 um of wire. Every tree buffer is a BUFx24, whose
 # input has the same 2.19 fF as BUFx12f's in the slow Liberty, so the stronger drive costs the
-# stage above nothing. A flop within 200 um of a partition's clock pin hangs on a local tree
-# below that partition's pin buffer. busplan plans with the same reach (--local-reach in
-# flow/top.mk), because at 150 um the two end stages of a 670 um link leave a middle segment too
-# long for setup, and takes 150 ps as the latency below the pin buffer's net (--local-latency).
-clock_tree clk_core_root BUFx24_ASAP7_75t_R 150 32 200
+# stage above nothing. In the nominal and owner's runs, a flop next to a partition port within
+# 200 um of the partition's clock pin hangs on a local tree below that partition's pin buffer.
+# In the plan run every flop that busplan added hangs where plan.json says: busplan hangs a stage
+# flop on its source or sink partition's branch within 700 um of that partition's clock pin
+# (--local-reach in flow/top.mk), so that every segment between two flops on one branch pays the
+# derate on the local latency only, and plans with 500 ps below the pin buffer (--local-latency):
+# about 0.49 ps/um of BUFx24 tree over 700 um, the pin and leaf buffers, and the padding that
+# matches the partition's own insertion of 195 to 254 ps.
+# In the plan run, TOP_CLOCK_PLAN names busplan's plan.json, and every flop that busplan added
+# hangs on the branch that the plan names for it (clock.branches).
+set plan_path [expr {[info exists ::env(TOP_CLOCK_PLAN)] ? $::env(TOP_CLOCK_PLAN) : ""}]
+clock_tree clk_core_root BUFx24_ASAP7_75t_R 150 32 200 [plan_branches $plan_path]
 set target [balance_clock 20 BUFx2_ASAP7_75t_R 40 8 0]
 detailed_placement
 estimate_parasitics -placement
