@@ -1,20 +1,12 @@
+mod branch;
 mod common;
 
+use branch::*;
 use common::*;
 use serde_json::Value;
 use std::collections::BTreeMap;
 use std::path::{Path, PathBuf};
 use std::sync::OnceLock;
-
-const LATE: f64 = 1.05;
-const EARLY: f64 = 0.95;
-const SKEW: f64 = 20.0;
-const SOURCE: &str = "u_root/clk_core_o";
-
-// cell offset from its candidate point with the default window, and the reach margin
-const WINDOW_UM: f64 = 18.2;
-// cell and pin extents
-const SLACK_UM: f64 = 2.0;
 
 /// The unit case with the stage clock's planned latency set to `latency` in mode func.
 fn with_latency(mut inputs: Inputs, dir: &Path, latency: f64) -> Inputs {
@@ -49,33 +41,6 @@ fn plain_300() -> &'static (PathBuf, Value) {
 fn resistive_300() -> &'static (PathBuf, Value) {
     static RUN: OnceLock<(PathBuf, Value)> = OnceLock::new();
     RUN.get_or_init(|| run_at_300("branch_resistive_300", resistive(), &[]))
-}
-
-fn segments(plan: &Value) -> Vec<(&str, &Value)> {
-    let mut out = Vec::new();
-    for l in plan["links"].as_array().unwrap() {
-        for s in l["segments"].as_array().map(|v| v.as_slice()).unwrap_or(&[]) {
-            out.push((l["name"].as_str().unwrap(), s));
-        }
-    }
-    out
-}
-
-fn is_pin(end: &str) -> bool {
-    end.contains('/')
-}
-
-fn inst_of(end: &str) -> &str {
-    end.split('/').next().unwrap()
-}
-
-/// An added stage flop without its bit suffix (`bp_flit_e_00_s1`).
-fn is_stage(end: &str) -> bool {
-    end.starts_with("bp_") && end.rsplit_once("_s").map(|(_, k)| !k.is_empty() && k.chars().all(|c| c.is_ascii_digit())).unwrap_or(false)
-}
-
-fn branch_of(common_point: &str) -> Option<&str> {
-    common_point.strip_suffix("/clk branch")
 }
 
 /// Checks the latencies and clock penalty that a segment record gives for its common point, with
@@ -115,26 +80,27 @@ fn fast_latency(plan: &Value, latency: f64, failures: &mut Vec<String>) -> f64 {
 }
 
 /// Every segment record against the rule: a branch common point has X (at most L) below it and
-/// pays (late - early) X + S, the stage clock's source has L below it and pays (late - early) L + S.
+/// pays (late - early) X + S, and both its registers hang on that branch. The stage clock's
+/// source has L below it and pays (late - early) L + S, and its two registers share no branch.
 fn check_penalties(plan: &Value, latency: f64, local: f64) -> (usize, usize, Vec<String>) {
     let mut failures = Vec::new();
     let fast = fast_latency(plan, latency, &mut failures);
     let (mut branch, mut source) = (0, 0);
     for (link, s) in segments(plan) {
         let (from, to) = (s["from"].as_str().unwrap(), s["to"].as_str().unwrap());
+        let (launch, capture) = (named_branch(plan, from), named_branch(plan, to));
         let point = s["common_point"].as_str().unwrap_or("");
         if let Some(inst) = branch_of(point) {
             branch += 1;
-            let beside = [from, to].iter().any(|e| is_pin(e) && inst_of(e) == inst);
-            if !beside {
-                failures.push(format!("{} {} -> {}: common point {} is not beside either end", link, from, to, point));
-            }
-            if !is_pin(from) && !is_pin(to) {
-                failures.push(format!("{} {} -> {}: two registered cells share the branch {}", link, from, to, point));
+            if launch.as_deref() != Some(inst) || capture.as_deref() != Some(inst) {
+                failures.push(format!("{} {} -> {}: common point {}, but the registers hang on {:?} and {:?}", link, from, to, point, launch, capture));
             }
             check_clock_terms(link, s, local.min(latency), local.min(fast), &mut failures);
         } else if point == SOURCE {
             source += 1;
+            if launch.is_some() && launch == capture {
+                failures.push(format!("{} {} -> {}: common point {}, but both registers hang on {:?}", link, from, to, point, launch));
+            }
             check_clock_terms(link, s, latency, fast, &mut failures);
         } else {
             failures.push(format!("{} {} -> {}: common point {:?} is neither a branch nor {}", link, from, to, point, SOURCE));
@@ -157,154 +123,58 @@ fn branch_segments_pay_the_local_latency_and_all_others_the_whole_latency() {
     assert!(failures.is_empty(), "{:#?}", failures);
 }
 
-// geometry of the unit case
-
-/// Clock pin centre of every partition instance, in um, from chip.def and blocks.lef.
-fn clock_pins() -> BTreeMap<String, (f64, f64)> {
-    let mut pins: BTreeMap<String, (f64, f64)> = BTreeMap::new();
-    let mut masters: BTreeMap<String, ((f64, f64), (f64, f64))> = BTreeMap::new();
-    let mut current = String::new();
-    let mut size = (0.0, 0.0);
-    for line in read(&unit("blocks.lef")).lines() {
-        let words: Vec<&str> = line.split_whitespace().collect();
-        match words.first() {
-            Some(&"MACRO") => current = words[1].to_string(),
-            Some(&"CLASS") => {
-                let at = words.iter().position(|w| *w == "SIZE").unwrap();
-                size = (words[at + 1].parse().unwrap(), words[at + 3].parse().unwrap());
-            }
-            Some(&"PIN") if words[1] == "clk" => {
-                let at = words.iter().position(|w| *w == "RECT").unwrap();
-                let r: Vec<f64> = words[at + 1..at + 5].iter().map(|w| w.parse().unwrap()).collect();
-                masters.insert(current.clone(), (size, ((r[0] + r[2]) / 2.0, (r[1] + r[3]) / 2.0)));
-            }
-            _ => {}
-        }
-    }
-    let mut in_components = false;
-    for line in read(&unit("chip.def")).lines() {
-        let words: Vec<&str> = line.split_whitespace().collect();
-        match words.first() {
-            Some(&"COMPONENTS") => in_components = true,
-            Some(&"END") => in_components = false,
-            Some(&"-") if in_components => {
-                let Some(((w, h), (px, py))) = masters.get(words[2]) else { continue };
-                let (x, y) = (words[6].parse::<f64>().unwrap() / 1000.0, words[7].parse::<f64>().unwrap() / 1000.0);
-                let (dx, dy) = match words[9] {
-                    "N" => (*px, *py),
-                    "FN" => (w - px, *py),
-                    "FS" => (*px, h - py),
-                    "S" => (w - px, h - py),
-                    other => panic!("orientation {}", other),
-                };
-                pins.insert(words[1].to_string(), (x + dx, y + dy));
-            }
-            _ => {}
-        }
-    }
-    assert_eq!(pins.len(), 6, "clock pins {:?}", pins);
-    pins
-}
-
-/// Location in um of every added cell, by name.
-fn cells(plan: &Value) -> BTreeMap<String, (f64, f64)> {
-    plan["changes"]
-        .as_array()
-        .unwrap()
-        .iter()
-        .filter(|c| c["op"] == "add_inst")
-        .map(|c| (c["name"].as_str().unwrap().to_string(), (c["x"].as_f64().unwrap() / 1000.0, c["y"].as_f64().unwrap() / 1000.0)))
-        .collect()
-}
-
-#[derive(Clone, Copy, Debug, PartialEq)]
-enum Within {
-    Yes,
-    No,
-    Unsure,
-}
-
-/// Whether a cell at `distance` from a clock pin had its candidate point within the reach: the
-/// point is within when it lies the window inside the reach, and the cell is within the window
-/// of its point.
-fn within(distance: f64, reach: f64) -> Within {
-    let limit = reach - WINDOW_UM;
-    if limit < 0.0 || distance > limit + WINDOW_UM + SLACK_UM {
-        Within::No
-    } else if distance <= limit - WINDOW_UM - SLACK_UM {
-        Within::Yes
-    } else {
-        Within::Unsure
-    }
-}
-
-/// The stage flops of p2p and balanced wires against rules 1 to 3 of the clock latency
-/// assumption. Returns the decided flops that hang on a branch and that do not, and the failures.
+/// The stage flops against rules 1 to 3 of the clock latency assumption, on their planned
+/// points: the group's entry in clock.branches, and the common point of every segment whose
+/// other register's branch is known (a tree node's register as plan.json names it). Returns the
+/// decided flops that hang on a branch and that do not, and the failures.
 fn check_anchors(plan: &Value, reach: f64) -> (usize, usize, Vec<String>) {
-    let clocks = clock_pins();
-    let placed = cells(plan);
+    let pins = clock_pins();
+    let flops = stage_flops(plan);
     let mut failures = Vec::new();
     let (mut hanging, mut free) = (0, 0);
-
-    // stage flops by wire, with the partition pins beside them
-    let mut beside: BTreeMap<String, (Option<String>, Option<String>)> = BTreeMap::new();
-    let all = segments(plan);
-    for (_, s) in &all {
-        let (from, to) = (s["from"].as_str().unwrap(), s["to"].as_str().unwrap());
-        if is_pin(from) && is_stage(to) {
-            beside.entry(to.to_string()).or_default().0 = Some(inst_of(from).to_string());
+    let branch = |register: &str| -> Option<Hang> {
+        match flops.get(register) {
+            Some(flop) => Some(by_rule(flop, &pins, reach)).filter(|h| *h != Hang::Unsure),
+            None => Some(named_branch(plan, register).map(Hang::Branch).unwrap_or(Hang::Source)),
         }
-        if is_stage(from) && is_pin(to) {
-            beside.entry(from.to_string()).or_default().1 = Some(inst_of(to).to_string());
-        }
-    }
+    };
 
-    for (flop, (source, sink)) in &beside {
-        let at = *placed.get(&format!("{}_b0", flop)).unwrap_or_else(|| panic!("no added cell {}_b0", flop));
-        let distance = |inst: &str| {
-            let c = clocks[inst];
-            (c.0 - at.0).abs() + (c.1 - at.1).abs()
-        };
-        // rule 1, then rule 2
-        let on_sink = sink.as_ref().map(|i| within(distance(i), reach)).unwrap_or(Within::No);
-        let on_source = source.as_ref().map(|i| within(distance(i), reach)).unwrap_or(Within::No);
-        let expected = match (on_sink, on_source) {
-            (Within::Yes, _) => Some(sink.clone()),
-            (Within::No, Within::Yes) => Some(source.clone()),
-            (Within::No, Within::No) => Some(None),
-            _ => None,
-        };
-        let Some(expected) = expected else { continue };
-        if expected.is_some() {
+    for (group, flop) in &flops {
+        let Some(rule) = branch(group) else { continue };
+        if rule.inst().is_some() {
             hanging += 1;
         } else {
             free += 1;
         }
-        for (_, s) in &all {
-            let (from, to) = (s["from"].as_str().unwrap(), s["to"].as_str().unwrap());
-            if from != flop && to != flop {
-                continue;
-            }
-            let other = if from == flop { to } else { from };
-            let point = s["common_point"].as_str().unwrap_or("");
-            let want = match &expected {
-                Some(inst) if is_pin(other) && inst_of(other) == inst => format!("{}/clk branch", inst),
-                _ => SOURCE.to_string(),
-            };
-            if point != want {
-                failures.push(format!(
-                    "reach {}: {} -> {} has common point {}, expected {} (flop at ({:.1}, {:.1}), {} um to the source's clk, {} um to the sink's)",
-                    reach,
-                    from,
-                    to,
-                    point,
-                    want,
-                    at.0,
-                    at.1,
-                    source.as_ref().map(|i| format!("{:.1}", distance(i))).unwrap_or("-".into()),
-                    sink.as_ref().map(|i| format!("{:.1}", distance(i))).unwrap_or("-".into()),
-                ));
-            }
+        let named = plan["clock"]["branches"][group.as_str()].as_str();
+        if named != rule.inst() {
+            failures.push(format!(
+                "reach {}: clock.branches gives {} {:?}, expected {:?} (point ({:.1}, {:.1}), {} to the source's clk, {} to the sink's)",
+                reach,
+                group,
+                named,
+                rule.inst(),
+                flop.point.0,
+                flop.point.1,
+                flop.source.as_ref().map(|i| format!("{:.1} um", manhattan(pins[i], flop.point))).unwrap_or("-".into()),
+                flop.sink.as_ref().map(|i| format!("{:.1} um", manhattan(pins[i], flop.point))).unwrap_or("-".into()),
+            ));
+        }
+    }
+
+    for (_, s) in segments(plan) {
+        let (from, to) = (s["from"].as_str().unwrap(), s["to"].as_str().unwrap());
+        if !flops.contains_key(from) && !flops.contains_key(to) {
+            continue;
+        }
+        let (Some(launch), Some(capture)) = (branch(from), branch(to)) else { continue };
+        let want = match (launch.inst(), capture.inst()) {
+            (Some(a), Some(b)) if a == b => branch_point(a),
+            _ => SOURCE.to_string(),
+        };
+        let point = s["common_point"].as_str().unwrap_or("");
+        if point != want {
+            failures.push(format!("reach {}: {} -> {} has common point {}, expected {} (registers on {:?} and {:?})", reach, from, to, point, want, launch, capture));
         }
     }
     (hanging, free, failures)
@@ -333,48 +203,61 @@ fn stage_flop_hangs_on_the_branch_whose_clock_pin_is_within_the_reach() {
 fn flop_within_reach_of_both_ends_hangs_on_the_sink_branch() {
     // a reach wider than the die puts every stage flop within reach of both partitions
     let (_, plan) = run_at_300("branch_reach_wide", resistive(), &["--local-reach", "1000"]);
+    let flops = stage_flops(&plan);
     let mut failures = Vec::new();
-    let mut single = 0;
+    let mut both = 0;
+    let branch = |register: &str| -> Option<String> {
+        if is_pin(register) {
+            return Some(inst_of(register).to_string());
+        }
+        let flop = &flops[register];
+        flop.sink.clone().or(flop.source.clone())
+    };
     for (link, s) in segments(&plan) {
         let (from, to) = (s["from"].as_str().unwrap(), s["to"].as_str().unwrap());
-        let point = s["common_point"].as_str().unwrap_or("");
         if link.starts_with("cfg_") {
             continue;
         }
-        let want = if !is_pin(from) && is_pin(to) {
-            // the last flop of a chain: rule 1
-            format!("{}/clk branch", inst_of(to))
-        } else if is_pin(from) && !is_pin(to) {
-            // the first flop: rule 2 only when it does not drive the sink through repeaters
-            let sink = segments(&plan).into_iter().find(|(_, t)| t["from"] == to && is_pin(t["to"].as_str().unwrap())).map(|(_, t)| t["to"].as_str().unwrap().to_string());
-            if let Some(sink) = sink {
-                single += 1;
-                if inst_of(&sink) == inst_of(from) {
-                    format!("{}/clk branch", inst_of(from))
-                } else {
-                    SOURCE.to_string()
-                }
-            } else {
-                format!("{}/clk branch", inst_of(from))
-            }
-        } else {
-            SOURCE.to_string()
+        let (launch, capture) = (branch(from), branch(to));
+        let want = match (&launch, &capture) {
+            (Some(a), Some(b)) if a == b => branch_point(a),
+            _ => SOURCE.to_string(),
         };
+        let point = s["common_point"].as_str().unwrap_or("");
         if point != want {
             failures.push(format!("{} {} -> {}: common point {}, expected {}", link, from, to, point, want));
         }
     }
+    for (group, flop) in &flops {
+        if let (Some(source), Some(sink)) = (&flop.source, &flop.sink) {
+            if source != sink {
+                both += 1;
+                if named_branch(&plan, group).as_ref() != Some(sink) {
+                    failures.push(format!("{} hangs on {:?}, expected the sink {}", group, named_branch(&plan, group), sink));
+                }
+            }
+        }
+    }
     check_anchors(&plan, 1000.0).2.iter().for_each(|f| failures.push(f.clone()));
-    assert!(single >= 3, "only {} chains of one stage; the case does not test the output side first", single);
+    assert!(both >= 3, "only {} stage flops between two partitions; the case does not test the sink first", both);
     assert!(failures.is_empty(), "{:#?}", failures);
 }
 
 #[test]
-fn local_reach_of_zero_keeps_every_segment_on_the_stage_clock_source() {
+fn local_reach_of_zero_keeps_every_stage_flop_on_the_stage_clock_source() {
     let (_, plan) = run_at_300("branch_reach_zero", resistive(), &["--local-reach", "0"]);
-    let (branch, source, mut failures) = check_penalties(&plan, 300.0, 100.0);
-    if branch > 0 {
-        failures.push(format!("{} segments hang on a partition branch at --local-reach 0", branch));
+    let (_, source, mut failures) = check_penalties(&plan, 300.0, 100.0);
+    let named = plan["clock"]["branches"].as_object().map(|m| m.len()).unwrap_or(0);
+    if named > 0 {
+        failures.push(format!("clock.branches names {} groups at --local-reach 0: {}", named, plan["clock"]["branches"]));
+    }
+    for (link, s) in segments(&plan) {
+        let (from, to) = (s["from"].as_str().unwrap(), s["to"].as_str().unwrap());
+        // two ports of one partition share its branch at any reach
+        let one_partition = is_pin(from) && is_pin(to) && inst_of(from) == inst_of(to);
+        if !one_partition && s["common_point"] != SOURCE {
+            failures.push(format!("{} {} -> {}: common point {} at --local-reach 0", link, from, to, s["common_point"]));
+        }
     }
     assert!(source >= 20, "only {} segments", source);
     assert!(failures.is_empty(), "{:#?}", failures);
