@@ -687,12 +687,17 @@ are charged alike in both cases.
 
 On a wire between two partitions whose length is under about twice the local reach, every
 stage flop therefore hangs on one of the two branches, and only the one segment that crosses
-from the source's branch to the sink's pays (late - early) L; the program puts that segment
-where it is cheapest. The local tree of a branch must then reach up to ``--local-reach`` plus
+from the source's branch to the sink's pays (late - early) L. Because the sink's branch comes
+first, the crossing lies where the sink's reach begins, and on a wire whose every stage point
+lies within the sink's reach it is the segment from the source into the first stage. A larger
+reach can therefore cost a wire stages: a flop that it brings within the sink's reach moves the
+crossing next to the source. The local tree of a branch must reach up to ``--local-reach`` plus
 the placement window from the pin, and its latency, padding included, must stay within X.
 
-Where a flop lands in the placement window of its point does not change its branch, since the
-flow takes the branch from plan.json. The decision is known when the flop is placed in the
+A cell lands on a free site anywhere in the placement window of its candidate point, up to
+(window cells + 1) x ``--gcell`` + 2 um from the point (18.2 um with the defaults). Where a
+flop lands in that window does not change its branch, since the flow takes the branch from
+plan.json. The decision is known when the flop is placed in the
 program, so a segment is checked with the common point that the chain finally records.
 
 A tree node's register is not a stage flop. Its branch is that of a partition only where a wire
@@ -1099,9 +1104,10 @@ planned latency below the common point at each corner and where it came from (``
 ``--fast-latency``, the SDC's value times the trunk estimate's ratio, or ``estimate``), and
 ``branches``, the partition instance whose clock branch each added register group hangs on
 (see Clock latency assumption), by group: a stage (``bp_x_s1``, whose flops are
-``bp_x_s1_b0`` and on), or a tree node's register (``bp_cfg_rsp_n2``; a node's request group
-``bp_cfg_req_n0`` stands for the split flops of all its children, ``bp_cfg_req_n0c1_b0`` and
-on). A group that is not named hangs below the common point. busplan stops with an internal
+``bp_x_s1_b0`` and on), or a tree node's register as the segment records name it
+(``bp_cfg_rsp_n2``). A node's split flops are named both ways: ``bp_cfg_req_n0`` where a wire
+into the node hangs them, which stands for the split flops of all its children
+(``bp_cfg_req_n0c1_b0`` and on), and ``bp_cfg_req_n0c1`` where the wire to one child does. A group that is not named hangs below the common point. busplan stops with an internal
 error rather than name two branches for one group. Each
 link:
 
