@@ -698,12 +698,11 @@ impl<'a> Ctx<'a> {
         [x.min(self.clock.latency[0]), x.min(self.clock.latency[1])]
     }
 
-    /// Distance within which a flop hangs on a partition's branch for certain, and within
-    /// which it may, because a cell lands anywhere in the placement window of its point.
-    fn local_reach(&self) -> (f64, f64) {
+    /// Distance within which a tree node's register lies beside a partition's clock pin for
+    /// certain, wherever in the placement window of its point it lands.
+    fn local_reach(&self) -> f64 {
         let window = (self.settings.window_cells + 1) as f64 * self.inputs.options.gcell_um + 2.0;
-        let reach = self.inputs.options.local_reach_um;
-        ((reach - window).max(0.0), reach + window)
+        (self.inputs.options.local_reach_um - window).max(0.0)
     }
 
     /// Clock pin of a partition instance (`clk`).
@@ -1231,6 +1230,13 @@ fn branches(p: &Planned) -> Vec<(String, String)> {
             out.push((format!("bp_{}_s{}", w.id, k + 1), partition));
         }
     }
+    // a tree node's register that hangs on the root's branch is an end with a clock of its own
+    if let (Source::Flop { .. }, Some(clock)) = (&w.source, &w.source_clock) {
+        out.push((w.from_name.clone(), clock.0.clone()));
+    }
+    if let (Sink::Flop { .. } | Sink::Or { .. }, Some(clock)) = (&w.sink, &w.sink_clock) {
+        out.push((w.to_name.clone(), clock.0.clone()));
+    }
     if let ([seg], Some(partition)) = (segments.as_slice(), inst(w.direct_anchor)) {
         debug_assert_eq!(seg.anchor, w.direct_anchor);
         if w.source_clock.is_none() {
@@ -1631,8 +1637,9 @@ pub fn run_with(inputs: &Inputs, settings: &Settings) -> Result<Plan> {
     // without room opens the whole root bus, and its node points are fixed, while a mesh link
     // has only itself to lose. On arrangement A the mesh links' stages beside u_tile_1_1 had
     // taken every row site that its tree edges needed.
+    let is_tree = |w: &Wiring| buses.bus(&w.bus).map_or(false, |x| matches!(x.class, BusClass::Broadcast | BusClass::Collection));
     let mut tree_first: Vec<&Wiring> = wirings.iter().collect();
-    tree_first.sort_by_key(|w| !buses.bus(&w.bus).map_or(false, |x| matches!(x.class, BusClass::Broadcast | BusClass::Collection)));
+    tree_first.sort_by_key(|w| !is_tree(w));
     for w in tree_first {
         if planned.contains_key(&w.id) {
             continue;
@@ -1644,6 +1651,9 @@ pub fn run_with(inputs: &Inputs, settings: &Settings) -> Result<Plan> {
         }
         let pick = match chosen.get(&w.id) {
             Some(&i) => front.get(i).cloned(),
+            // a tree edge's stages add to the round trip and the reset drain, so it takes the
+            // fewest; other wires the fewest cells
+            None if is_tree(w) => front.iter().min_by_key(|s| (s.stages, s.cells)).cloned(),
             None => front.iter().min_by_key(|s| (s.cells, s.stages)).cloned(),
         };
         let Some(solution) = pick else {
@@ -2235,13 +2245,32 @@ fn tree_wirings(ctx: &Ctx, req: &crate::model::Bus, rsp: &crate::model::Bus) -> 
     w.from_name = pin_name(root_req, req.width);
     w.to_name = format!("bp_{}_n0", req.name);
     w.source_clock = ctx.clock_pin(&root_req.inst);
-    // a split flop of node 0 that may drive an endpoint straight hangs on that endpoint instead
-    let (sure, maybe) = ctx.local_reach();
+    let sure = ctx.local_reach();
     let near = |at: Point, inst: &str, reach: f64| ctx.clock_pin(inst).map_or(false, |(_, pin)| ctx.distance_um(at, pin) <= reach);
-    let endpoint_near = |n: usize, reach: f64| {
-        tree.nodes[n].children.iter().any(|c| matches!(*c, Child::Endpoint(e) if near(node_at[n], &endpoints[e].0.inst, reach)))
-    };
-    if near(node_at[0], &root_req.inst, sure) && !endpoint_near(0, maybe) {
+    // A node within the local reach of the root's clock pin hangs all its registers on the
+    // root's branch, like a stage flop there, and a node beyond it on the branch of its nearest
+    // endpoint within the reach. With no branch, every wire out of a node starts with a segment
+    // that pays the whole latency and needs its hold delay beside the node, and on arrangement A
+    // the rows beside the root and beside u_tile_1_1 could not hold it.
+    let reach = ctx.inputs.options.local_reach_um;
+    let within = |at: Point, inst: &str| ctx.clock_pin(inst).filter(|(_, pin)| ctx.distance_um(at, *pin) <= reach);
+    let node_clock: Vec<Option<(String, Point)>> = (0..tree.nodes.len())
+        .map(|n| {
+            let at = node_at[n];
+            within(at, &root_req.inst).or_else(|| {
+                tree.nodes[n]
+                    .children
+                    .iter()
+                    .filter_map(|c| match *c {
+                        Child::Endpoint(e) => within(at, &endpoints[e].0.inst),
+                        Child::Node(_) => None,
+                    })
+                    .min_by(|a, b| ctx.distance_um(at, a.1).total_cmp(&ctx.distance_um(at, b.1)))
+            })
+        })
+        .collect();
+    w.sink_clock = node_clock[0].clone();
+    if w.sink_clock.is_some() {
         w.direct_anchor = Anchor::Source;
     }
     wirings.push(w);
@@ -2252,7 +2281,8 @@ fn tree_wirings(ctx: &Ctx, req: &crate::model::Bus, rsp: &crate::model::Bus) -> 
     w.from_name = format!("bp_{}_n0", rsp.name);
     w.to_name = pin_name(root_rsp, rsp.width);
     w.sink_clock = ctx.clock_pin(&root_rsp.inst);
-    if near(node_at[0], &root_rsp.inst, sure) {
+    w.source_clock = node_clock[0].clone();
+    if w.source_clock.is_some() {
         w.direct_anchor = Anchor::Sink;
     }
     wirings.push(w);
@@ -2277,10 +2307,21 @@ fn tree_wirings(ctx: &Ctx, req: &crate::model::Bus, rsp: &crate::model::Bus) -> 
                 Child::Node(c) => format!("bp_{}_n{}", req.name, c),
                 Child::Endpoint(e) => pin_name(&endpoints[e].0, req.width),
             };
-            if let Child::Endpoint(e) = *child {
-                w.sink_clock = ctx.clock_pin(&endpoints[e].0.inst);
-                if near(node_at[n], &endpoints[e].0.inst, sure) {
-                    w.direct_anchor = Anchor::Sink;
+            w.source_clock = node_clock[n].clone();
+            match *child {
+                Child::Node(c) => {
+                    w.sink_clock = node_clock[c].clone();
+                    if w.source_clock.is_some() && w.sink_clock.is_some() {
+                        w.direct_anchor = Anchor::Source;
+                    }
+                }
+                Child::Endpoint(e) => {
+                    // a split flop of a node away from the root that drives an endpoint
+                    // straight hangs on that endpoint's branch
+                    w.sink_clock = ctx.clock_pin(&endpoints[e].0.inst);
+                    if w.source_clock.is_none() && near(node_at[n], &endpoints[e].0.inst, sure) {
+                        w.direct_anchor = Anchor::Sink;
+                    }
                 }
             }
             wirings.push(w);
@@ -2298,14 +2339,23 @@ fn tree_wirings(ctx: &Ctx, req: &crate::model::Bus, rsp: &crate::model::Bus) -> 
                 Child::Endpoint(e) => pin_name(&endpoints[e].1, rsp.width),
             };
             w.to_name = format!("bp_{}_n{}", rsp.name, n);
-            if let Child::Endpoint(e) = *child {
-                let inst = &endpoints[e].1.inst;
-                w.source_clock = ctx.clock_pin(inst);
-                // a node flop of one child has no OR gate at its input; node 0's may hang on the
-                // root's branch instead when it drives the root straight
-                let single = matches!(w.sink, Sink::Flop { .. });
-                if single && near(node_at[n], inst, sure) && !(n == 0 && near(node_at[0], &root_rsp.inst, maybe)) {
-                    w.direct_anchor = Anchor::Source;
+            w.sink_clock = node_clock[n].clone();
+            match *child {
+                Child::Node(c) => {
+                    w.source_clock = node_clock[c].clone();
+                    if w.source_clock.is_some() && w.sink_clock.is_some() {
+                        w.direct_anchor = Anchor::Source;
+                    }
+                }
+                Child::Endpoint(e) => {
+                    let inst = &endpoints[e].1.inst;
+                    w.source_clock = ctx.clock_pin(inst);
+                    // a node flop of one child away from the root has no OR gate at its input,
+                    // and hangs on the branch of the endpoint that drives it straight
+                    let single = matches!(w.sink, Sink::Flop { .. });
+                    if single && w.sink_clock.is_none() && near(node_at[n], inst, sure) {
+                        w.direct_anchor = Anchor::Source;
+                    }
                 }
             }
             wirings.push(w);
