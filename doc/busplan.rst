@@ -700,15 +700,18 @@ flop lands in that window does not change its branch, since the flow takes the b
 plan.json. The decision is known when the flop is placed in the
 program, so a segment is checked with the common point that the chain finally records.
 
-A tree node's register is not a stage flop. Its branch is that of a partition only where a wire
-with no stage joins it to that partition's port and the wire's common point is that
-partition's branch: the split flop of node 0, or a node's split flop that drives an endpoint
-straight, and node 0's collection flop where it drives the root straight or a node's flop of
-one child that an endpoint drives straight. Such a wire counts the node as beside the pin only
-where the node lies within the reach of that pin, less the placement window, and node 0's split
-flop only where it cannot drive an endpoint within the reach plus the window. Every other
-segment at a tree node's register pays L. A collection node's flop behind an OR gate never
-hangs on its input side.
+A tree node hangs all its registers (the split flops of every child and the collection flop)
+on one branch, decided by the node's point: the root partition's where the node lies within
+``--local-reach`` of the root's clock pin, else that of the nearest endpoint among its own
+children within the reach, else none, below the stage clock's source. The node's registers are
+then ends with a branch like partition ports, so a stage flop of a tree edge on the same branch
+shares it with them. Without a branch every wire out of a node would start with a segment that
+pays (late - early) L and needs its hold delay beside the node, and on arrangement A the rows
+beside the root and beside ``u_tile_1_1`` could not hold that delay. A node without a branch
+still hangs a split flop on an endpoint's branch where a wire with no stage joins the two and
+the node lies within the reach of the endpoint's pin less the placement window, and the flop of
+a node of one child, which has no OR gate, likewise on the branch of the endpoint that drives it
+straight. A collection node's flop behind an OR gate never hangs on its input side otherwise.
 
 A built tree can only share more of the two paths than this, which moves the common point down
 and lowers the derated part, so no check after clock tree synthesis is tighter than the one
@@ -943,6 +946,10 @@ are grouped by distance into clusters of at most ``--degree`` children, level by
 endpoints toward the root. Each tree node is a distribution node that repeats the request to its
 children and a collection node that ORs their responses. Each tree edge is staged like a link. The
 original top-level OR gates and fan-out of the two buses are replaced by the tree.
+
+Each tree edge takes the stage count with the fewest stages that closes it, and then the
+fewest cells, because its stages add to the round trip and to the reset drain. Every other
+wire without a credit loop or a common count takes the fewest cells.
 
 Every node is registered in both directions. The request is captured by one flop per child at
 the node, and the responses of its children are ORed (OR2 to OR4) into one flop per bit. The
