@@ -703,9 +703,11 @@ program, so a segment is checked with the common point that the chain finally re
 A tree node hangs all its registers (the split flops of every child and the collection flop)
 on one branch, decided by the node's point: the root partition's where the node lies within
 ``--local-reach`` of the root's clock pin, else that of the nearest endpoint among its own
-children within the reach, else none, below the stage clock's source. The node's registers are
-then ends with a branch like partition ports, so a stage flop of a tree edge on the same branch
-shares it with them. Without a branch every wire out of a node would start with a segment that
+children within the reach, else none, below the stage clock's source. Rules 1 and 2 then treat a
+tree edge's node end as they treat a partition port, with the distance taken to the clock pin of
+the partition whose branch the node hangs on: a stage flop of an edge from an endpoint into a node
+on the root's branch hangs on the root's branch wherever it lies within the reach of the root's
+clock pin, even beside the endpoint, because the sink's branch comes first. Without a branch every wire out of a node would start with a segment that
 pays (late - early) L and needs its hold delay beside the node, and on arrangement A the rows
 beside the root and beside ``u_tile_1_1`` could not hold that delay. A node without a branch
 still hangs a split flop on an endpoint's branch where a wire with no stage joins the two and
