@@ -13,6 +13,7 @@ struct Run {
     reach: f64,
     plan: Value,
     text: String,
+    tree: Tree,
 }
 
 /// The unit case at L = 300 ps with a 300 ps func period, which puts two stages on every east
@@ -34,7 +35,8 @@ fn staged(name: &str, reach: Option<f64>) -> Run {
     let plan = inputs.plan(&out);
     let text = read(&out.join("plan.json").to_string_lossy());
     assert_eq!(plan["options"]["local_reach_um"].as_f64(), Some(reach.unwrap_or(150.0)), "options.local_reach_um");
-    Run { reach: reach.unwrap_or(150.0), plan, text }
+    let tree = Tree::new(&plan, &clock_pins(), reach.unwrap_or(150.0));
+    Run { reach: reach.unwrap_or(150.0), plan, text, tree }
 }
 
 fn near() -> &'static Run {
@@ -45,6 +47,13 @@ fn near() -> &'static Run {
 fn middle() -> &'static Run {
     static RUN: OnceLock<Run> = OnceLock::new();
     RUN.get_or_init(|| staged("rule_reach_250", Some(250.0)))
+}
+
+/// At 100 um node 0 hangs on the root's branch, node 1 on none and node 2 on its nearest
+/// endpoint's.
+fn nodes() -> &'static Run {
+    static RUN: OnceLock<Run> = OnceLock::new();
+    RUN.get_or_init(|| staged("rule_reach_100", Some(100.0)))
 }
 
 fn wide() -> &'static Run {
@@ -58,28 +67,28 @@ fn zero() -> &'static Run {
 }
 
 /// Every register's branch by the rule: a partition port on its own partition, a stage group
-/// by its point, and None where the rule leaves it undecided or does not cover it.
-fn decided(run: &Run, pins: &BTreeMap<String, (f64, f64)>, flops: &BTreeMap<String, StageFlop>, register: &str) -> Option<Hang> {
+/// by its point with tree node ends as ports, a tree node's group with its node, and None where
+/// the rule leaves it undecided.
+fn decided(run: &Run, flops: &BTreeMap<String, StageFlop>, register: &str) -> Option<Hang> {
     if is_pin(register) {
         return Some(Hang::Branch(inst_of(register).to_string()));
     }
-    let flop = flops.get(register)?;
-    match by_rule(flop, pins, run.reach) {
-        Hang::Unsure => None,
-        hang => Some(hang),
-    }
+    let hang = match flops.get(register) {
+        Some(flop) => run.tree.stage(flop),
+        None => run.tree.group(register)?.clone(),
+    };
+    (hang != Hang::Unsure).then_some(hang)
 }
 
 #[test]
 fn stage_to_stage_segment_takes_the_local_latency_only_on_one_branch() {
     let mut failures = Vec::new();
     let (mut shared, mut crossing, mut checked) = (0, 0, 0);
-    let pins = clock_pins();
     for run in [near(), middle(), wide()] {
         let flops = stage_flops(&run.plan);
         for (link, s) in segments(&run.plan) {
             let (from, to) = (s["from"].as_str().unwrap(), s["to"].as_str().unwrap());
-            let (Some(launch), Some(capture)) = (decided(run, &pins, &flops, from), decided(run, &pins, &flops, to)) else { continue };
+            let (Some(launch), Some(capture)) = (decided(run, &flops, from), decided(run, &flops, to)) else { continue };
             checked += 1;
             if stage_group(from).is_some() && stage_group(to).is_some() {
                 if launch.inst().is_some() && launch == capture {
@@ -99,49 +108,76 @@ fn stage_to_stage_segment_takes_the_local_latency_only_on_one_branch() {
 }
 
 #[test]
+fn tree_node_segments_take_the_branch_of_their_node() {
+    let mut failures = Vec::new();
+    let (mut shared, mut crossing) = (0, 0);
+    for run in [near(), nodes(), middle(), wide(), zero()] {
+        let flops = stage_flops(&run.plan);
+        for (link, s) in segments(&run.plan) {
+            let (from, to) = (s["from"].as_str().unwrap(), s["to"].as_str().unwrap());
+            if run.tree.group(from).is_none() && run.tree.group(to).is_none() {
+                continue;
+            }
+            let (Some(launch), Some(capture)) = (decided(run, &flops, from), decided(run, &flops, to)) else { continue };
+            if launch.inst().is_some() && launch == capture {
+                shared += 1;
+            } else {
+                crossing += 1;
+            }
+            let mut found = Vec::new();
+            check_segment(&run.plan, link, s, launch.inst(), capture.inst(), &mut found);
+            failures.extend(found.into_iter().map(|f| format!("reach {}: {}", run.reach, f)));
+        }
+    }
+    assert!(shared >= 20 && crossing >= 20, "{} segments at a tree node on one branch and {} across; the case tests too little", shared, crossing);
+    assert!(failures.is_empty(), "{:#?}", failures);
+}
+
+#[test]
 fn branches_name_every_stage_group_on_a_branch_once() {
     let mut failures = Vec::new();
     let (mut named, mut unnamed) = (0, 0);
+    let (mut on_root, mut on_endpoint, mut on_none) = (0, 0, 0);
     let pins = clock_pins();
-    for run in [near(), middle(), wide(), zero()] {
+    for run in [near(), nodes(), middle(), wide(), zero()] {
         let flops = stage_flops(&run.plan);
         let pairs = branch_pairs(&run.text);
 
-        // each group once, each stage group a real one
+        // each group once, each a register group of the plan
         let mut seen = BTreeSet::new();
         for (group, inst) in &pairs {
             if !seen.insert(group.clone()) {
                 failures.push(format!("reach {}: {} is named twice in clock.branches", run.reach, group));
             }
-            if stage_group(group).is_some() && !flops.contains_key(group) {
-                failures.push(format!("reach {}: clock.branches names {} on {}, which is no stage group of the plan", run.reach, group, inst));
+            if !flops.contains_key(group) && run.tree.group(group).is_none() {
+                failures.push(format!("reach {}: clock.branches names {} on {}, which is no stage or tree node group of the plan", run.reach, group, inst));
             }
             if !pins.contains_key(inst) {
                 failures.push(format!("reach {}: {} hangs on {}, which is no partition instance", run.reach, group, inst));
             }
         }
 
-        // the named stage groups against the rule
-        let given: BTreeMap<&str, &str> = pairs.iter().filter(|(g, _)| stage_group(g).is_some()).map(|(g, i)| (g.as_str(), i.as_str())).collect();
+        // the stage groups against the rule
+        let given: BTreeMap<&str, &str> = pairs.iter().map(|(g, i)| (g.as_str(), i.as_str())).collect();
         for (group, flop) in &flops {
-            let rule = by_rule(flop, &pins, run.reach);
+            let rule = run.tree.stage(flop);
             let got = given.get(group.as_str()).copied();
-            let ok = match &rule {
-                Hang::Unsure => true,
-                Hang::Branch(inst) => got == Some(inst.as_str()),
-                Hang::Source => got.is_none(),
-            };
-            if !ok {
+            if !agrees(&rule, got) {
+                let distance = |end: &Option<String>| match end.as_deref().map(|e| run.tree.end(e)) {
+                    Some(End::Port(inst)) => format!("{:.1} um to {}'s clk", manhattan(pins[&inst], flop.point), inst),
+                    Some(End::Unsure) => "undecided".to_string(),
+                    _ => "no port".to_string(),
+                };
                 failures.push(format!(
-                    "reach {}: {} on {:?}, the rule gives {:?} (point ({:.1}, {:.1}), {} to the source's clk, {} to the sink's)",
+                    "reach {}: {} on {:?}, the rule gives {:?} (point ({:.1}, {:.1}), source end {}, sink end {})",
                     run.reach,
                     group,
                     got,
                     rule,
                     flop.point.0,
                     flop.point.1,
-                    flop.source.as_ref().map(|i| format!("{:.1} um", manhattan(pins[i], flop.point))).unwrap_or("-".into()),
-                    flop.sink.as_ref().map(|i| format!("{:.1} um", manhattan(pins[i], flop.point))).unwrap_or("-".into()),
+                    distance(&flop.first),
+                    distance(&flop.last),
                 ));
             }
             if got.is_some() {
@@ -151,18 +187,42 @@ fn branches_name_every_stage_group_on_a_branch_once() {
             }
         }
 
+        // the tree node groups against their node
+        for (group, rule) in run.tree.groups() {
+            let got = given.get(group).copied();
+            if !agrees(rule, got) {
+                failures.push(format!("reach {}: {} on {:?}, its node gives {:?}", run.reach, group, got, rule));
+            }
+            match rule {
+                Hang::Branch(inst) if *inst == run.tree.root => on_root += 1,
+                Hang::Branch(_) => on_endpoint += 1,
+                Hang::Source => on_none += 1,
+                Hang::Unsure => {}
+            }
+        }
+
         // a group that is not named has every segment at the source
         for (link, s) in segments(&run.plan) {
             for end in ["from", "to"] {
                 let register = s[end].as_str().unwrap();
-                if stage_group(register).is_some() && !given.contains_key(register) && s["common_point"] != SOURCE {
+                let group = flops.contains_key(register) || run.tree.group(register).is_some();
+                if group && !given.contains_key(register) && s["common_point"] != SOURCE {
                     failures.push(format!("reach {}: {} {} -> {} has common point {}, but {} is not named", run.reach, link, s["from"], s["to"], s["common_point"], register));
                 }
             }
         }
     }
     assert!(named >= 40 && unnamed >= 20, "{} stage groups named and {} not; the case tests too little", named, unnamed);
+    assert!(on_root >= 4 && on_endpoint >= 4 && on_none >= 4, "tree node groups on the root's branch {}, on an endpoint's {}, on none {}; the case tests too little", on_root, on_endpoint, on_none);
     assert!(failures.is_empty(), "{:#?}", failures);
+}
+
+fn agrees(rule: &Hang, named: Option<&str>) -> bool {
+    match rule {
+        Hang::Unsure => true,
+        Hang::Branch(inst) => named == Some(inst.as_str()),
+        Hang::Source => named.is_none(),
+    }
 }
 
 #[test]

@@ -1,6 +1,6 @@
 #![allow(dead_code)]
 
-use crate::common::{is_flop, read, unit};
+use crate::common::{buses, is_flop, read, unit};
 use serde::de::{Deserializer, MapAccess, Visitor};
 use serde::Deserialize;
 use serde_json::Value;
@@ -119,6 +119,8 @@ pub struct StageFlop {
     pub point: (f64, f64),
     pub source: Option<String>,
     pub sink: Option<String>,
+    pub first: Option<String>,
+    pub last: Option<String>,
 }
 
 /// Every stage group of a plan, from its segments (`model_ps` from_point and to_point) and the
@@ -162,6 +164,8 @@ pub fn stage_flops(plan: &Value) -> BTreeMap<String, StageFlop> {
                         point,
                         source: partition(first),
                         sink: partition(last),
+                        first: first.map(str::to_string),
+                        last: last.map(str::to_string),
                     };
                     if let Some(seen) = flops.get(name) {
                         assert!(seen.wire == flop.wire && seen.index == flop.index, "{} at {} {} and at {} {}", name, seen.wire, seen.index, id, index);
@@ -194,25 +198,141 @@ impl Hang {
     }
 }
 
-/// Rules 1 to 3 of the clock latency assumption on a stage flop's planned point.
-pub fn by_rule(flop: &StageFlop, pins: &BTreeMap<String, (f64, f64)>, reach: f64) -> Hang {
-    let within = |end: &Option<String>| -> Option<bool> {
-        let Some(inst) = end else { return Some(false) };
-        let distance = manhattan(pins[inst], flop.point);
-        if distance <= reach - BORDER_UM {
-            Some(true)
-        } else if distance > reach + BORDER_UM {
-            Some(false)
-        } else {
-            None
+/// A wire end under rules 1 and 2: a partition port, no port, or undecided.
+#[derive(Clone, Debug, PartialEq)]
+pub enum End {
+    Port(String),
+    Free,
+    Unsure,
+}
+
+fn reached(distance: f64, reach: f64) -> Option<bool> {
+    if distance <= reach - BORDER_UM {
+        Some(true)
+    } else if distance > reach + BORDER_UM {
+        Some(false)
+    } else {
+        None
+    }
+}
+
+/// Rules 1 to 3 of the clock latency assumption on a planned point between two wire ends.
+pub fn hang_between(point: (f64, f64), source: &End, sink: &End, pins: &BTreeMap<String, (f64, f64)>, reach: f64) -> Hang {
+    let within = |end: &End| -> Option<bool> {
+        match end {
+            End::Port(inst) => reached(manhattan(pins[inst], point), reach),
+            End::Free => Some(false),
+            End::Unsure => None,
         }
     };
-    match (within(&flop.sink), within(&flop.source)) {
-        (Some(true), _) => Hang::Branch(flop.sink.clone().unwrap()),
-        (None, _) | (Some(false), None) => Hang::Unsure,
-        (Some(false), Some(true)) => Hang::Branch(flop.source.clone().unwrap()),
-        (Some(false), Some(false)) => Hang::Source,
+    match (within(sink), within(source), sink, source) {
+        (Some(true), _, End::Port(inst), _) => Hang::Branch(inst.clone()),
+        (Some(false), Some(true), _, End::Port(inst)) => Hang::Branch(inst.clone()),
+        (Some(false), Some(false), _, _) => Hang::Source,
+        _ => Hang::Unsure,
     }
+}
+
+/// Rules 1 to 3 on a stage flop's planned point, with partition ports as the only wire ends.
+pub fn by_rule(flop: &StageFlop, pins: &BTreeMap<String, (f64, f64)>, reach: f64) -> Hang {
+    let end = |inst: &Option<String>| inst.clone().map(End::Port).unwrap_or(End::Free);
+    hang_between(flop.point, &end(&flop.source), &end(&flop.sink), pins, reach)
+}
+
+/// The root tree of a plan with the branch of every node by its point: the root partition's
+/// within the reach of the root's clock pin, else the nearest endpoint child's within the
+/// reach, else none. Every register group of a node (`bp_cfg_rsp_n1`, `bp_cfg_req_n1` and
+/// `bp_cfg_req_n1c0` on) hangs with its node.
+pub struct Tree {
+    pub root: String,
+    pins: BTreeMap<String, (f64, f64)>,
+    reach: f64,
+    nodes: Vec<Hang>,
+    groups: BTreeMap<String, (usize, Hang)>,
+}
+
+impl Tree {
+    pub fn new(plan: &Value, pins: &BTreeMap<String, (f64, f64)>, reach: f64) -> Tree {
+        let collection = buses(&unit("chip.bus")).into_iter().find(|b| b.keys.contains_key("request")).expect("a collection bus with request=");
+        let (response, request) = (collection.name.clone(), collection.keys["request"].clone());
+        let root = collection.to[0].0.clone();
+        let dbu = plan["dbu_per_micron"].as_f64().unwrap();
+        let index = |name: &str| -> usize {
+            let number = name.strip_prefix(&format!("bp_{}_n", response)).unwrap_or_else(|| panic!("tree node {}", name));
+            number.parse().unwrap_or_else(|_| panic!("tree node {}", name))
+        };
+
+        let listed = plan["tree"]["nodes"].as_array().expect("tree.nodes");
+        let mut nodes = vec![Hang::Unsure; listed.len()];
+        let mut groups = BTreeMap::new();
+        for node in listed {
+            let k = index(node["name"].as_str().unwrap());
+            let point = (node["x"].as_f64().unwrap() / dbu, node["y"].as_f64().unwrap() / dbu);
+            let children: Vec<&str> = node["children"].as_array().unwrap().iter().map(|c| c.as_str().unwrap()).collect();
+
+            // root first, then the nearest endpoint child within the reach
+            let mut endpoints: Vec<(f64, &str)> = children.iter().filter(|c| pins.contains_key(**c)).map(|c| (manhattan(pins[*c], point), *c)).collect();
+            endpoints.sort_by(|a, b| a.0.partial_cmp(&b.0).unwrap());
+            let hang = match reached(manhattan(pins[&root], point), reach) {
+                Some(true) => Hang::Branch(root.clone()),
+                None => Hang::Unsure,
+                Some(false) => match endpoints.first() {
+                    None => Hang::Source,
+                    Some((distance, inst)) => match reached(*distance, reach) {
+                        Some(true) if endpoints.get(1).map(|n| n.0 - distance > 2.0 * BORDER_UM).unwrap_or(true) => Hang::Branch(inst.to_string()),
+                        Some(false) => Hang::Source,
+                        _ => Hang::Unsure,
+                    },
+                },
+            };
+
+            // a one-child node without a branch may hang its flop on the child that drives it
+            // straight, and the manual leaves open whether the reach applies there
+            let straight = children.len() == 1 && endpoints.len() == 1 && !staged(plan, &format!("{}_n{}c0", response, k));
+            let collecting = if hang == Hang::Source && straight { Hang::Unsure } else { hang.clone() };
+
+            groups.insert(format!("bp_{}_n{}", response, k), (k, collecting));
+            groups.insert(format!("bp_{}_n{}", request, k), (k, hang.clone()));
+            for child in 0..children.len() {
+                groups.insert(format!("bp_{}_n{}c{}", request, k, child), (k, hang.clone()));
+            }
+            nodes[k] = hang;
+        }
+        Tree { root, pins: pins.clone(), reach, nodes, groups }
+    }
+
+    /// The branch of a tree node's register group, None for any other name.
+    pub fn group(&self, name: &str) -> Option<&Hang> {
+        self.groups.get(name).map(|(_, hang)| hang)
+    }
+
+    pub fn groups(&self) -> impl Iterator<Item = (&str, &Hang)> {
+        self.groups.iter().map(|(name, (_, hang))| (name.as_str(), hang))
+    }
+
+    /// A wire end: a partition pin is its partition's port, and a node end counts as a port of
+    /// the partition whose branch the node hangs on.
+    pub fn end(&self, register: &str) -> End {
+        if is_pin(register) {
+            return End::Port(inst_of(register).to_string());
+        }
+        match self.groups.get(register).map(|(k, _)| &self.nodes[*k]) {
+            Some(Hang::Branch(inst)) => End::Port(inst.clone()),
+            Some(Hang::Unsure) => End::Unsure,
+            _ => End::Free,
+        }
+    }
+
+    /// Rules 1 to 3 on a stage flop, with tree node ends taken as ports.
+    pub fn stage(&self, flop: &StageFlop) -> Hang {
+        let end = |register: &Option<String>| register.as_deref().map(|r| self.end(r)).unwrap_or(End::Free);
+        hang_between(flop.point, &end(&flop.first), &end(&flop.last), &self.pins, self.reach)
+    }
+}
+
+/// Whether a planned wire has a stage flop.
+fn staged(plan: &Value, wire: &str) -> bool {
+    segments(plan).iter().any(|(_, s)| s["wire"] == wire && ["from", "to"].iter().any(|end| stage_group(s[*end].as_str().unwrap()).is_some()))
 }
 
 /// The branch that plan.json gives a register: a partition port's register is on its own
