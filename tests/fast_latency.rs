@@ -320,10 +320,13 @@ fn second_stage_clause(plan: &Value, name: &str) -> Option<(f64, f64, f64, f64)>
 
 #[test]
 fn no_window_reason_quotes_the_clock_at_both_corners() {
-    // L = 1000 in func leaves the short south links with no plan past a first stage
+    // L = 1000 in func leaves the root tree's edges between two nodes with no plan past a first
+    // stage. Both runs take --local-reach 0, because a stage point within the reach makes the
+    // clause quote the local latency X at both corners, which the fast latency does not move.
+    // A fast latency of 650 ps still leaves those edges short of hold, where 600 ps closes them.
     let (slow, fast) = estimate_of(unit_estimate());
-    let default = plan_of("fastlat_unit_1000", Inputs::unit_case(), &Run { func: Some(1000.0), ..DEFAULT_RUN });
-    let given = plan_of("fastlat_unit_1000_600", Inputs::unit_case(), &Run { func: Some(1000.0), extra: &["--fast-latency", "600"], ..DEFAULT_RUN });
+    let default = plan_of("fastlat_unit_1000", Inputs::unit_case(), &Run { func: Some(1000.0), extra: &["--local-reach", "0"], ..DEFAULT_RUN });
+    let given = plan_of("fastlat_unit_1000_650", Inputs::unit_case(), &Run { func: Some(1000.0), extra: &["--local-reach", "0", "--fast-latency", "650"], ..DEFAULT_RUN });
 
     let (low, high) = scaled_range(1000.0, slow, fast);
     let mut compared = 0;
@@ -334,15 +337,15 @@ fn no_window_reason_quotes_the_clock_at_both_corners() {
         let (part_low, part_high) = ((LATE - EARLY) * low - ROUND, (LATE - EARLY) * high + ROUND);
         assert!(clock_fast >= part_low && clock_fast <= part_high, "{}: fast clock part {}, expected {:.2} to {:.2}", name, clock_fast, part_low, part_high);
 
-        let Some((need_600, allow_600, slow_600, fast_600)) = second_stage_clause(&given, name) else { continue };
+        let Some((need_650, allow_650, slow_650, fast_650)) = second_stage_clause(&given, name) else { continue };
         compared += 1;
-        assert!((slow_600 - (LATE - EARLY) * 1000.0).abs() <= ROUND, "{}: slow clock part {} at --fast-latency 600", name, slow_600);
-        assert!((fast_600 - (LATE - EARLY) * 600.0).abs() <= ROUND, "{}: fast clock part {} at --fast-latency 600", name, fast_600);
+        assert!((slow_650 - (LATE - EARLY) * 1000.0).abs() <= ROUND, "{}: slow clock part {} at --fast-latency 650", name, slow_650);
+        assert!((fast_650 - (LATE - EARLY) * 650.0).abs() <= ROUND, "{}: fast clock part {} at --fast-latency 650", name, fast_650);
 
         // the need grows by the fast clock part over early, the allowance keeps the slow one
-        let expected = (clock_fast - fast_600) / EARLY;
-        assert!(((need - need_600) - expected).abs() <= 2.0 * ROUND + ROUND / EARLY, "{}: need {} against {} at 600, expected a step of {:.2}", name, need, need_600, expected);
-        assert!((allow - allow_600).abs() <= 2.0 * ROUND, "{}: allowance {} against {} at 600", name, allow, allow_600);
+        let expected = (clock_fast - fast_650) / EARLY;
+        assert!(((need - need_650) - expected).abs() <= 2.0 * ROUND + ROUND / EARLY, "{}: need {} against {} at 650, expected a step of {:.2}", name, need, need_650, expected);
+        assert!((allow - allow_650).abs() <= 2.0 * ROUND, "{}: allowance {} against {} at 650", name, allow, allow_650);
     }
     assert!(compared >= 1, "no link has the no-second-stage clause in both runs");
 }
