@@ -16,11 +16,18 @@ fn wire_length(wire: &Value) -> f64 {
 
 #[test]
 fn every_branch_gets_the_stage_limit_of_the_longest_branch() {
-    // resistive wires at a 200 ps func period need more stages on the far branches than the
-    // root's own short branch would try by itself (one per 100 um and three more)
+    // M4 to M7 at 0.2 kOhm/um, twice the resistive file's, and a 200 ps func period need more
+    // stages on the far branches than the root's own short branch would try by itself (one per
+    // 100 um and three more). At 0.1 kOhm/um three stages a branch close every branch.
     let dir = scratch("reset_stage_limit");
     let func = variant(&dir, "top_func.sdc", "top_func.sdc", &[("set period 400", "set period 200")]);
-    let mut inputs = Inputs { rc: unit("unit_rc_resistive.tcl"), ..Inputs::unit_case() };
+    let layers: Vec<(String, String)> = ["M4", "M5", "M6", "M7"]
+        .iter()
+        .map(|layer| (format!("-layer {} -resistance 0.1 ", layer), format!("-layer {} -resistance 0.2 ", layer)))
+        .collect();
+    let edits: Vec<(&str, &str)> = layers.iter().map(|(from, to)| (from.as_str(), to.as_str())).collect();
+    let rc = variant(&dir, "unit_rc_resistive.tcl", "unit_rc.tcl", &edits);
+    let mut inputs = Inputs { rc, ..Inputs::unit_case() };
     inputs.sdc = vec![("func".into(), func), ("test".into(), unit("top_test.sdc"))];
     let plan = inputs.plan(&dir.join("out"));
 
