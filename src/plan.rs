@@ -2270,9 +2270,6 @@ fn tree_wirings(ctx: &Ctx, req: &crate::model::Bus, rsp: &crate::model::Bus) -> 
         })
         .collect();
     w.sink_clock = node_clock[0].clone();
-    if w.sink_clock.is_some() {
-        w.direct_anchor = Anchor::Source;
-    }
     wirings.push(w);
     let rsp_at = ctx.pin_point(&rsp.name, root_rsp, rsp.width)?;
     let mut w = base(format!("{}_root", rsp.name), &rsp.name, rsp.width, node_at[0], rsp_at);
@@ -2282,9 +2279,6 @@ fn tree_wirings(ctx: &Ctx, req: &crate::model::Bus, rsp: &crate::model::Bus) -> 
     w.to_name = pin_name(root_rsp, rsp.width);
     w.sink_clock = ctx.clock_pin(&root_rsp.inst);
     w.source_clock = node_clock[0].clone();
-    if w.source_clock.is_some() {
-        w.direct_anchor = Anchor::Sink;
-    }
     wirings.push(w);
 
     for (n, node) in tree.nodes.iter().enumerate() {
@@ -2309,12 +2303,7 @@ fn tree_wirings(ctx: &Ctx, req: &crate::model::Bus, rsp: &crate::model::Bus) -> 
             };
             w.source_clock = node_clock[n].clone();
             match *child {
-                Child::Node(c) => {
-                    w.sink_clock = node_clock[c].clone();
-                    if w.source_clock.is_some() && w.sink_clock.is_some() {
-                        w.direct_anchor = Anchor::Source;
-                    }
-                }
+                Child::Node(c) => w.sink_clock = node_clock[c].clone(),
                 Child::Endpoint(e) => {
                     // a split flop of a node away from the root that drives an endpoint
                     // straight hangs on that endpoint's branch
@@ -2341,12 +2330,7 @@ fn tree_wirings(ctx: &Ctx, req: &crate::model::Bus, rsp: &crate::model::Bus) -> 
             w.to_name = format!("bp_{}_n{}", rsp.name, n);
             w.sink_clock = node_clock[n].clone();
             match *child {
-                Child::Node(c) => {
-                    w.source_clock = node_clock[c].clone();
-                    if w.source_clock.is_some() && w.sink_clock.is_some() {
-                        w.direct_anchor = Anchor::Source;
-                    }
-                }
+                Child::Node(c) => w.source_clock = node_clock[c].clone(),
                 Child::Endpoint(e) => {
                     let inst = &endpoints[e].1.inst;
                     w.source_clock = ctx.clock_pin(inst);
@@ -2359,6 +2343,12 @@ fn tree_wirings(ctx: &Ctx, req: &crate::model::Bus, rsp: &crate::model::Bus) -> 
                 }
             }
             wirings.push(w);
+        }
+    }
+    // an edge with a branch at both ends shares it with no stage only when both are the same
+    for w in wirings.iter_mut() {
+        if let (Some(source), Some(sink)) = (&w.source_clock, &w.sink_clock) {
+            w.direct_anchor = if source.0 == sink.0 { Anchor::Source } else { Anchor::Root };
         }
     }
     Ok(TreeState { tree, endpoints, wirings })
