@@ -709,11 +709,8 @@ the partition whose branch the node hangs on: a stage flop of an edge from an en
 on the root's branch hangs on the root's branch wherever it lies within the reach of the root's
 clock pin, even beside the endpoint, because the sink's branch comes first. Without a branch every wire out of a node would start with a segment that
 pays (late - early) L and needs its hold delay beside the node, and on arrangement A the rows
-beside the root and beside ``u_tile_1_1`` could not hold that delay. A node without a branch
-still hangs a split flop on an endpoint's branch where a wire with no stage joins the two and
-the node lies within the reach of the endpoint's pin less the placement window, and the flop of
-a node of one child, which has no OR gate, likewise on the branch of the endpoint that drives it
-straight. A collection node's flop behind an OR gate never hangs on its input side otherwise.
+beside the root and beside ``u_tile_1_1`` could not hold that delay. A segment with no stage
+between two registers shares a branch only where both hang on the same partition.
 
 A built tree can only share more of the two paths than this, which moves the common point down
 and lowers the derated part, so no check after clock tree synthesis is tighter than the one

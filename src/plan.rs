@@ -698,12 +698,6 @@ impl<'a> Ctx<'a> {
         [x.min(self.clock.latency[0]), x.min(self.clock.latency[1])]
     }
 
-    /// Distance within which a tree node's register lies beside a partition's clock pin for
-    /// certain, wherever in the placement window of its point it lands.
-    fn local_reach(&self) -> f64 {
-        let window = (self.settings.window_cells + 1) as f64 * self.inputs.options.gcell_um + 2.0;
-        (self.inputs.options.local_reach_um - window).max(0.0)
-    }
 
     /// Clock pin of a partition instance (`clk`).
     fn clock_pin(&self, inst: &str) -> Option<(String, Point)> {
@@ -2245,8 +2239,6 @@ fn tree_wirings(ctx: &Ctx, req: &crate::model::Bus, rsp: &crate::model::Bus) -> 
     w.from_name = pin_name(root_req, req.width);
     w.to_name = format!("bp_{}_n0", req.name);
     w.source_clock = ctx.clock_pin(&root_req.inst);
-    let sure = ctx.local_reach();
-    let near = |at: Point, inst: &str, reach: f64| ctx.clock_pin(inst).map_or(false, |(_, pin)| ctx.distance_um(at, pin) <= reach);
     // A node within the local reach of the root's clock pin hangs all its registers on the
     // root's branch, like a stage flop there, and a node beyond it on the branch of its nearest
     // endpoint within the reach. With no branch, every wire out of a node starts with a segment
@@ -2304,14 +2296,7 @@ fn tree_wirings(ctx: &Ctx, req: &crate::model::Bus, rsp: &crate::model::Bus) -> 
             w.source_clock = node_clock[n].clone();
             match *child {
                 Child::Node(c) => w.sink_clock = node_clock[c].clone(),
-                Child::Endpoint(e) => {
-                    // a split flop of a node away from the root that drives an endpoint
-                    // straight hangs on that endpoint's branch
-                    w.sink_clock = ctx.clock_pin(&endpoints[e].0.inst);
-                    if w.source_clock.is_none() && near(node_at[n], &endpoints[e].0.inst, sure) {
-                        w.direct_anchor = Anchor::Sink;
-                    }
-                }
+                Child::Endpoint(e) => w.sink_clock = ctx.clock_pin(&endpoints[e].0.inst),
             }
             wirings.push(w);
             let rsp_from = match *child {
@@ -2331,16 +2316,7 @@ fn tree_wirings(ctx: &Ctx, req: &crate::model::Bus, rsp: &crate::model::Bus) -> 
             w.sink_clock = node_clock[n].clone();
             match *child {
                 Child::Node(c) => w.source_clock = node_clock[c].clone(),
-                Child::Endpoint(e) => {
-                    let inst = &endpoints[e].1.inst;
-                    w.source_clock = ctx.clock_pin(inst);
-                    // a node flop of one child away from the root has no OR gate at its input,
-                    // and hangs on the branch of the endpoint that drives it straight
-                    let single = matches!(w.sink, Sink::Flop { .. });
-                    if single && w.sink_clock.is_none() && near(node_at[n], inst, sure) {
-                        w.direct_anchor = Anchor::Source;
-                    }
-                }
+                Child::Endpoint(e) => w.source_clock = ctx.clock_pin(&endpoints[e].1.inst),
             }
             wirings.push(w);
         }
