@@ -57,7 +57,7 @@ open (see Known issues).
 | item | state | figure and where it comes from |
 |---|---|---|
 | CI (`bash .ci/run`, fresh clone, empty HOME) | met | passes at 2ab3bd8 in 16 min 50 s (6 steps; 300 cargo tests passed, 16 listed; small case 15 passed with 1 listed; 4 of 4 faults caught, the unchanged tree's cargo test complete with 300 passed in 993 s); at 0371a3c it passed in 15 min 13 s beside the full-size placement and tree step (285 cargo tests passed, 16 listed; small case 15 passed with 1 listed; 4 of 4 faults caught), but the fault runner had stopped the unchanged tree's cargo test at its 900 s limit after 207 tests, which fails the run since 2ab3bd8; at 992c384 in 27 min 12 s beside a full-size busplan run (6 steps; 275 cargo tests passed, 16 listed; small case 15 passed with 1 listed; 4 of 4 faults caught), at fe22f5b in 26 min 12 s beside a full-size busplan run on 14 threads (6 steps; 250 cargo tests passed, 16 listed; small case 15 passed with 1 listed; 4 of 4 faults caught), and at 7f32bf2 in 15 min 55 s; passed at aa494ab in 18 min 06 s beside full-size flat timing, at 5b0410d in 24 min 39 s beside a busplan run on 14 threads, and at ea42c6a in 22 min 51 s beside a detailed route (10 min 46 s at 7f7142b beside a busplan run); the small case's plan step took 250 to 300 s on one thread under that load |
-| busplan unit and integration tests | 16 listed misses | 300 passed, 16 failed at e476187 (`scripts/cargo-test.sh`), with tests/early_model_spec.rs, whose one miss 30413d7 mended; 285 passed, 16 failed at 0371a3c in CI, with tests/early_gap.rs and tests/early_model.rs; 275 passed, 16 failed at 992c384 in CI, with tests/stage_model.rs; 250 passed, 16 failed at fe22f5b in CI, with tests/margins.rs, tests/wire_model.rs and tests/late_gap.rs; 222 passed, 16 failed at a4af5fe (`scripts/cargo-test.sh`; `tests/known-failures.txt`), with tests/partition_budgets.rs (52c124b, a4af5fe), whose six misses 0cbc53a and a4af5fe mended; 217 passed at ea42c6a in CI |
+| busplan unit and integration tests | 16 listed misses | 306 passed, 16 failed at 4c55114 (`scripts/cargo-test.sh`, 3 jobs beside a full-size run), with tests/branch_rule.rs and the branch tests restated for the rule of 3a0a8d5; 300 passed, 16 failed at e476187 (`scripts/cargo-test.sh`), with tests/early_model_spec.rs, whose one miss 30413d7 mended; 285 passed, 16 failed at 0371a3c in CI, with tests/early_gap.rs and tests/early_model.rs; 275 passed, 16 failed at 992c384 in CI, with tests/stage_model.rs; 250 passed, 16 failed at fe22f5b in CI, with tests/margins.rs, tests/wire_model.rs and tests/late_gap.rs; 222 passed, 16 failed at a4af5fe (`scripts/cargo-test.sh`; `tests/known-failures.txt`), with tests/partition_budgets.rs (52c124b, a4af5fe), whose six misses 0cbc53a and a4af5fe mended; 217 passed at ea42c6a in CI |
 | small case end to end (plan, replay, stock place, placement check, timing at both corners, netlist simulation, equivalence) | met on the small case, one listed miss | 15 passed, 0 failed at ea42c6a (CI), with 21 of 23 links closed, the 2 open ones staged and open by design (credit loop 8 > depth 7), round trip 11 < 21, 200 flops and 401 repeaters (0cbc53a); at 1f2a5c6 (hand run) 14 passed and expect/loop_reason is a listed miss, with 17 of 23 links closed, 6 open (three stretches without row room that no repeater spans within the slew target on the late pair M4 and M5, and their credit partners), root tree of 3 nodes, round trip 14 < 21, 210 flops and 477 repeaters, and OpenSTA's worst setup slack on the placed netlist 126.6 ps (42.4 ps before); at 992c384 (ceff stage model, CI) 15 passed with expect/loop_reason listed, 17 of 23 links closed, 184 flops and 431 repeaters, round trip 12 < 21 |
 | planted faults (`tests/faults/table.tsv`) | met | 4 of 4 caught at ea42c6a (CI), one of them in constraints; F01 follows its line, rewritten in 5fbffb2 |
 | busplan against OpenSTA on its own segments (R6) | met on the unit and small cases | 0 optimistic segments at 99a76f5, and at bf717e0 with the late model on the largest-RC pair and its coupling share at the far end (doc/busplan.rst, Calibration), and at d6d1768 with the ceff stage model: unit slow 0.0 / 8.3 / 23.2 ps, views slow 0.3 / 26.6 / 64.9 ps (median 41.2 before), none optimistic; on five routed segments of 9382abb the ceff model is 25.2 to 59.9 ps above OpenSTA (runs/top/plan/model/late_gap.txt); at the fast corner on the 225 routed segments between stage flops of 9382abb the share early model is 11.8 to 146.1 ps under OpenSTA as planned, and `--early-model ceff` 18.8 to 186.7 ps under it (runs/top/plan/model/early_gap.txt, item 37) |
@@ -71,8 +71,8 @@ open (see Known issues).
 | P, the masters and their abstracts | P met, views written | P = 750 ps (da87a64); rebuilt from the committed configuration at 29450ac, and again on a new machine at 2ee7b9a with the same figures: tile 27,033 instances at 65%, setup +0.7 ps, hold +12.2 ps; bank 9,807 at 37%, +16.9 / +9.6 ps; root 3,674 at 33%, +21.1 / +13.2 ps (runs/masters/README.md) |
 | sign-off of the masters at P | partial | every layout, timing and deck check that ran passes on all three masters (configuration 4a0e856, runs/signoff/README.md); open: clock drivers on all three, the root's gate simulation, the bank's mutant score (24 of 30 against 85%) |
 | arrangement A floorplan at the measured reach | built | R = 750 um, die 2903.5 x 2440.3 um, 31,723 rows, 89 blockages (cc48aed); link lengths 0.64 to 2.27 R, root bus 3.25 to 3.28 R (doc/floorplan.rst) |
-| top-level clock tree | built, over the planned latency and skew | buffered tree with padding from the root down (32312dc): plan run's sinks 2,744 to 2,797 ps after the `clk_func` edge with 10,502 pads, the mux output at 787 ps, so 1,957 to 2,010 ps below the mux against the SDC's 1,800 ps and a spread of 53 ps against busplan's skew allowance of 20 ps; check_clock 207 of 377 segments over plan at slow, 93 at fast (runs/top/plan/tree, doc/floorplan.rst, Clock tree); a balancing target that follows the tree's floor takes 108 ps off the latest sink in a test of the first round (doc/floorplan.rst), not yet run in a tree step |
-| busplan on the full-size floorplan | run; with the late model of f0c61d6 every link open (item 33); before it every link timed to close, 52 open for their credit loops; replayed, placed and routed | root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 59,681 repeaters since the per-corner budgets (56,404 at eb604f1); 1,995 s on 14 threads in `make top-plan` at 4c7561d (567 s at eb604f1); R10 re-timing met on all three masters (runs/top/plan/README.md, runs/top/plan/rebalanced) ; at f0c61d6 0 of 55 closed, 290 stages, 9,380 flops, 77,920 repeaters, round trip 55 >= 21, status fail, 78 min (runs/top/plan/model); at d6d1768 (ceff stage model) 49 links left open at the stage program's 1,800 s time limit, 6 planned and open for credit loops of 15 to 32, round trip 43, 1 h 53 min, not placed; at a5b9f38 (ceff stage model, faster stage program, `--time-limit 7200`) 0 of 55 closed in 32 min 40 s: 46 open for credit loops of 12 to 32, 8 for row room (the root tree among them), core_reset with no common stage count, 273 stages, 10,386 flops, 88,874 repeaters, round trip 43 >= 21, drain 45 >= 32, status fail; placed, and its tree step (sinks 2,706.4 to 2,744.9 ps after the edge) was stopped in its setup repair at -3,312.4 ps on the unstaged root bus, with no route (runs/top/plan/model, item 36) |
+| top-level clock tree | built, over the planned latency and skew | plan run of af8b451: stage flops on local trees below their partition's pin buffer as plan.json names them, sinks 2,909.8 to 2,949.1 ps after the edge, check_clock 221 of 367 segments over plan at slow and 104 at fast (runs/top/plan/branches); buffered tree with padding from the root down (32312dc): plan run's sinks 2,744 to 2,797 ps after the `clk_func` edge with 10,502 pads, the mux output at 787 ps, so 1,957 to 2,010 ps below the mux against the SDC's 1,800 ps and a spread of 53 ps against busplan's skew allowance of 20 ps; check_clock 207 of 377 segments over plan at slow, 93 at fast (runs/top/plan/tree, doc/floorplan.rst, Clock tree); a balancing target that follows the tree's floor takes 108 ps off the latest sink in a test of the first round (doc/floorplan.rst), not yet run in a tree step |
+| busplan on the full-size floorplan | run; with the late model of f0c61d6 every link open (item 33); before it every link timed to close, 52 open for their credit loops; replayed, placed and routed | at af8b451 (stage flops and tree nodes on their end partitions' clock branches, `--local-reach 700 --local-latency 500`) 11 of 55 closed in 16 min, the root tree (round trip 19 < 21) and core_reset among them, 43 open for credit loops of 9 to 16, flit_1_0_e for row room; 137 stages, 9,096 flops, 97,357 repeaters, drain 21 < 32, status pass; placed, tree step with repair, global route 0 overflow (runs/top/plan/branches, item 39); root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 59,681 repeaters since the per-corner budgets (56,404 at eb604f1); 1,995 s on 14 threads in `make top-plan` at 4c7561d (567 s at eb604f1); R10 re-timing met on all three masters (runs/top/plan/README.md, runs/top/plan/rebalanced) ; at f0c61d6 0 of 55 closed, 290 stages, 9,380 flops, 77,920 repeaters, round trip 55 >= 21, status fail, 78 min (runs/top/plan/model); at d6d1768 (ceff stage model) 49 links left open at the stage program's 1,800 s time limit, 6 planned and open for credit loops of 15 to 32, round trip 43, 1 h 53 min, not placed; at a5b9f38 (ceff stage model, faster stage program, `--time-limit 7200`) 0 of 55 closed in 32 min 40 s: 46 open for credit loops of 12 to 32, 8 for row room (the root tree among them), core_reset with no common stage count, 273 stages, 10,386 flops, 88,874 repeaters, round trip 43 >= 21, drain 45 >= 32, status fail; placed, and its tree step (sinks 2,706.4 to 2,744.9 ps after the edge) was stopped in its setup repair at -3,312.4 ps on the unstaged root bus, with no route (runs/top/plan/model, item 36) |
 | nominal and owner's runs at full size on arrangement A | owner's routed, extracted and timed flat; nominal through the tree step | owner's (aabf8ac): 3,252 stage flops, setup -1,271 ps and hold +3.8 ps after the tree, first global route 0 overflow, detailed route 4 violations (2 shorts to VDD on M5); flat timing after routing: 54 of 55 links miss setup at the slow corner (worst -2,135.5 ps, cfg_req), 22 miss hold at the fast corner (worst -641.6 ps), walker 0 failures (runs/top/owner/README.md); nominal (1df9e4e): setup -5,116 ps after the tree (unstaged root bus), hold met (runs/top/nominal/README.md); owner's run with the buffered tree (32312dc), tree step and flat timing on placement-estimated parasitics: all 55 buses miss setup at the slow corner (worst -1,276.8 ps, cfg_rsp), none misses hold (runs/top/owner/tree) |
 | plan run routed and extracted (plan of cab64e1, flow of aabf8ac) | run, does not close | detailed route 3 violations (VDD on M5 at the owner's spot), 0 overflow; flat timing: 51 of 55 buses miss setup at the slow corner (worst -1,223.5 ps), 39 miss hold at the fast corner (worst -1,036.2 ps), against 0 to 14 ps predicted; the tree step's repair removed 1,972 buffers; final report stops on PSM-0069, no GDS or signoff DRC; nominal global route overflows by 53,504 at the root (runs/top/plan/routed/README.md) |
 | plan run at 32312dc (buffered tree, padding from the root down) | through global routing; timed flat on estimated parasitics | tree 1,957 to 2,010 ps below the mux with 10,502 pads; after the tree step 2,963 endpoints failing setup (worst host_req_ready, -666.5 ps), 502 hold buffers, hold +10.4 ps; global route 0 overflow, 4,158,500 um; detailed route stopped in its second pass (first pass 79 min, 6,195 violations); flat timing of the globally routed netlist on placement-estimated parasitics: 33 of 55 buses miss setup at the slow corner (worst -112.0 ps, cfg_rsp; first cause the clock derate on 29 of them; against the plan, the clock terms cost a median 27.5 ps and the data terms 16.4 ps more on the misses, flow/sta/terms.py), none misses hold at either corner, 22 meet both; walker 0 failures, equivalence PASS (runs/top/plan/tree) |
@@ -92,7 +92,9 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
    needed at least two stages and so a credit loop of 10 to 15 cycles against the depth of 8
    (runs/top/plan/README.md). With the delay models of f0c61d6 and after, which bound OpenSTA on
    the routed chip, no link closes at L = 1,800 ps (items 33 and 36), and even with half that
-   latency the mesh links need loops of 9 to 14 cycles (item 38). The specification's depth and the floorplan's link lengths
+   latency the mesh links need loops of 9 to 14 cycles (item 38). With the stage flops on their end
+   partitions' clock branches (af8b451, item 39) the eight mesh links under 560 um close at one
+   stage each way, and the other 43 need loops of 9 to 16 cycles. The specification's depth and the floorplan's link lengths
    (0.64 to 2.27 reaches) contradict each other; the depth, the timeout and the budgets were not
    changed. The plan holds only while the built tree stays within 1,800 ps below the mux (item 3).
    With the tree about 10% over that latency and 53 ps of spread against the 20 ps skew
@@ -430,3 +432,27 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
     depth of 8 (item 1). No tree that gives those terms has been built: the flow's tree hangs
     only the flops next to a partition port below that partition's pin buffer, and every other
     stage flop on a tap of the trunk (runs/top/plan/model, runs/top/plan/clock_fast).
+39. Since 3a0a8d5 every stage flop hangs on its sink or source partition's clock branch within
+    `--local-reach` of that partition's clock pin, a segment between two registers on one branch
+    pays the derate on the local latency X only, and plan.json tells the flow where each flop
+    hangs (doc/busplan.rst, Clock latency assumption). Since af8b451 root-tree nodes hang on the
+    root's or their nearest endpoint's branch. `make top-plan` at af8b451 (reach 700 um, X = 500
+    ps) closes the root tree (round trip 19 < 21), core_reset and the eight short mesh links and
+    passes its status; 43 mesh links stay open for credit loops of 9 to 16 cycles (item 1) and
+    flit_1_0_e for row room beside the root (runs/top/plan/branches). What is open:
+    - The built local trees take more than X: on the plan run's tree step 146 of the segments on
+      a branch are over their planned clock cost at the slow corner (median 14.1 ps, worst 56.4
+      ps), and 75 of those below the source (worst 94.9 ps); at the fast corner 44 and 60 (worst
+      52.3 and 182.4 ps). The tree step ended at -627.2 ps of setup (host_req_ready, item 16)
+      with 2,010 endpoints failing and -130.4 ps of hold after 726 hold buffers.
+    - The sink's branch comes first, so where every stage point lies within the sink's reach the
+      crossing segment, which pays the whole L, is the one from the source port, and a larger
+      reach can cost a wire stages (doc/busplan.rst). The branch of a flop within both reaches is
+      not chosen by the stage program.
+    - The program keeps two more partial plans a group for their earliest late arrival and drops
+      plans whose segment can no longer meet setup. Without them, cheap plans with long hold-free
+      segments crowded out those that close (credit_bank_2 closed at no fewer than 14 stages where
+      the earlier rule closed at 10). The bound is never false for a plan that can close, but the
+      beam is still a heuristic: no run compared it with a wider beam at full size.
+    - X = 500 ps and the reach of 700 um are settings of the plan run, chosen from the tree's
+      BUFx24 delay per um and the partitions' insertion delay, not fitted to a built tree.
