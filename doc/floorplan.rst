@@ -151,25 +151,34 @@ and routed on M6 and M7:
 * a trunk from ``clk_core_root`` to a buffer beside every partition clock pin,
 * taps from the trunk to a leaf buffer over every group of top-level flops (at most 32 flops of
   one 25 um cell),
-* below each partition's pin buffer, a local tree to the leaves of the flops beside that
-  partition's ports.
+* below each partition's pin buffer, a local tree to the leaves of the flops that hang on that
+  partition's branch.
 
 Each part follows one breadth-first search over the free channel grid (10 um cells), so its
 paths form one Steiner tree. Buffers are placed from the targets up: a buffer goes where its net
 would otherwise reach a load more than 150 um away, hold more than 450 um of wire or drive more
 than eight loads. A tap is buffered where it leaves the trunk, so that the trunk nets carry no
 tap wire. BUFx24 takes the same input capacitance as BUFx12f (2.19 fF in the slow Liberty), so
-its stronger drive costs the stage above nothing. A flop whose output reaches a partition input
-through repeaters only, and which lies within 200 um of that partition's clock pin, hangs on
-that partition's local tree, so that the segment between them has its common point at the pin
-buffer's net. Failing that, a flop whose input comes from a partition output through repeaters
-only hangs there under the same distance rule. The stock tree's buffers and its dummy loads
+its stronger drive costs the stage above nothing. The stock tree's buffers and its dummy loads
 (``clkload``) are then removed.
 
-The local reach was 150 um until busplan's full-size plan showed that the two end stages of a
-670 um link, each held within 150 um of its partition's pin, leave a middle segment that misses
-setup by about 400 ps (flit_0_1_e). busplan takes the latency below the pin buffer's net as
-150 ps (``--local-latency 150`` in ``flow/top.mk``).
+In the plan run every flop that busplan added hangs on the branch that plan.json names for its
+group (``clock.branches``), wherever placement put it, and below the root where the plan names
+none. busplan hangs a stage flop on its sink or source partition's branch within 700 um of that
+partition's clock pin and a root-tree node on the root's or its nearest endpoint's branch, and
+takes the latency below the pin buffer's net as 500 ps (``--local-reach 700 --local-latency 500``
+in ``flow/top.mk``), about 0.49 ps/um of BUFx24 tree over 700 um with the pin and leaf buffers
+and the padding that matches the partition's own insertion. A segment between two flops on one
+branch then has its common point at the pin buffer's net, and on a mesh link only the segment
+that crosses from one end's branch to the other's pays the derate on the whole latency.
+
+In the nominal and owner's runs, a flop whose output reaches a partition input through
+repeaters only, and which lies within 200 um of that partition's clock pin, hangs on that
+partition's local tree, and failing that a flop whose input comes from a partition output
+through repeaters only hangs there under the same distance rule. The reach was 150 um until
+busplan's full-size plan showed that the two end stages of a 670 um link, each held within 150
+um of its partition's pin, leave a middle segment that misses setup by about 400 ps
+(flit_0_1_e).
 
 The targets are reached after different numbers of stages, from one beside the root to over
 twenty at the far tiles, so ``flow/top/balance.tcl`` pads the early ones with BUFx2 cells to one
