@@ -56,7 +56,7 @@ open (see Known issues).
 
 | item | state | figure and where it comes from |
 |---|---|---|
-| CI (`bash .ci/run`, fresh clone, empty HOME) | met | passes at 2ab3bd8 in 16 min 50 s (6 steps; 300 cargo tests passed, 16 listed; small case 15 passed with 1 listed; 4 of 4 faults caught, the unchanged tree's cargo test complete with 300 passed in 993 s); at 0371a3c it passed in 15 min 13 s beside the full-size placement and tree step (285 cargo tests passed, 16 listed; small case 15 passed with 1 listed; 4 of 4 faults caught), but the fault runner had stopped the unchanged tree's cargo test at its 900 s limit after 207 tests, which fails the run since 2ab3bd8; at 992c384 in 27 min 12 s beside a full-size busplan run (6 steps; 275 cargo tests passed, 16 listed; small case 15 passed with 1 listed; 4 of 4 faults caught), at fe22f5b in 26 min 12 s beside a full-size busplan run on 14 threads (6 steps; 250 cargo tests passed, 16 listed; small case 15 passed with 1 listed; 4 of 4 faults caught), and at 7f32bf2 in 15 min 55 s; passed at aa494ab in 18 min 06 s beside full-size flat timing, at 5b0410d in 24 min 39 s beside a busplan run on 14 threads, and at ea42c6a in 22 min 51 s beside a detailed route (10 min 46 s at 7f7142b beside a busplan run); the small case's plan step took 250 to 300 s on one thread under that load |
+| CI (`bash .ci/run`, fresh clone, empty HOME) | met | passes at d7f00df in 19 min 39 s beside a full-size detailed route and flat timing (6 steps; 306 cargo tests passed, 16 listed; small case 15 passed with 1 listed; 4 of 4 faults caught; the unchanged tree's cargo test complete with 306 passed in 1,160 s of its 1,200 s limit); passes at 2ab3bd8 in 16 min 50 s (6 steps; 300 cargo tests passed, 16 listed; small case 15 passed with 1 listed; 4 of 4 faults caught, the unchanged tree's cargo test complete with 300 passed in 993 s); at 0371a3c it passed in 15 min 13 s beside the full-size placement and tree step (285 cargo tests passed, 16 listed; small case 15 passed with 1 listed; 4 of 4 faults caught), but the fault runner had stopped the unchanged tree's cargo test at its 900 s limit after 207 tests, which fails the run since 2ab3bd8; at 992c384 in 27 min 12 s beside a full-size busplan run (6 steps; 275 cargo tests passed, 16 listed; small case 15 passed with 1 listed; 4 of 4 faults caught), at fe22f5b in 26 min 12 s beside a full-size busplan run on 14 threads (6 steps; 250 cargo tests passed, 16 listed; small case 15 passed with 1 listed; 4 of 4 faults caught), and at 7f32bf2 in 15 min 55 s; passed at aa494ab in 18 min 06 s beside full-size flat timing, at 5b0410d in 24 min 39 s beside a busplan run on 14 threads, and at ea42c6a in 22 min 51 s beside a detailed route (10 min 46 s at 7f7142b beside a busplan run); the small case's plan step took 250 to 300 s on one thread under that load |
 | busplan unit and integration tests | 16 listed misses | 306 passed, 16 failed at 4c55114 (`scripts/cargo-test.sh`, 3 jobs beside a full-size run), with tests/branch_rule.rs and the branch tests restated for the rule of 3a0a8d5; 300 passed, 16 failed at e476187 (`scripts/cargo-test.sh`), with tests/early_model_spec.rs, whose one miss 30413d7 mended; 285 passed, 16 failed at 0371a3c in CI, with tests/early_gap.rs and tests/early_model.rs; 275 passed, 16 failed at 992c384 in CI, with tests/stage_model.rs; 250 passed, 16 failed at fe22f5b in CI, with tests/margins.rs, tests/wire_model.rs and tests/late_gap.rs; 222 passed, 16 failed at a4af5fe (`scripts/cargo-test.sh`; `tests/known-failures.txt`), with tests/partition_budgets.rs (52c124b, a4af5fe), whose six misses 0cbc53a and a4af5fe mended; 217 passed at ea42c6a in CI |
 | small case end to end (plan, replay, stock place, placement check, timing at both corners, netlist simulation, equivalence) | met on the small case, one listed miss | 15 passed, 0 failed at ea42c6a (CI), with 21 of 23 links closed, the 2 open ones staged and open by design (credit loop 8 > depth 7), round trip 11 < 21, 200 flops and 401 repeaters (0cbc53a); at 1f2a5c6 (hand run) 14 passed and expect/loop_reason is a listed miss, with 17 of 23 links closed, 6 open (three stretches without row room that no repeater spans within the slew target on the late pair M4 and M5, and their credit partners), root tree of 3 nodes, round trip 14 < 21, 210 flops and 477 repeaters, and OpenSTA's worst setup slack on the placed netlist 126.6 ps (42.4 ps before); at 992c384 (ceff stage model, CI) 15 passed with expect/loop_reason listed, 17 of 23 links closed, 184 flops and 431 repeaters, round trip 12 < 21 |
 | planted faults (`tests/faults/table.tsv`) | met | 4 of 4 caught at ea42c6a (CI), one of them in constraints; F01 follows its line, rewritten in 5fbffb2 |
@@ -72,7 +72,7 @@ open (see Known issues).
 | sign-off of the masters at P | partial | every layout, timing and deck check that ran passes on all three masters (configuration 4a0e856, runs/signoff/README.md); open: clock drivers on all three, the root's gate simulation, the bank's mutant score (24 of 30 against 85%) |
 | arrangement A floorplan at the measured reach | built | R = 750 um, die 2903.5 x 2440.3 um, 31,723 rows, 89 blockages (cc48aed); link lengths 0.64 to 2.27 R, root bus 3.25 to 3.28 R (doc/floorplan.rst) |
 | top-level clock tree | built, over the planned latency and skew | plan run of af8b451: stage flops on local trees below their partition's pin buffer as plan.json names them, sinks 2,909.8 to 2,949.1 ps after the edge, check_clock 221 of 367 segments over plan at slow and 104 at fast (runs/top/plan/branches); buffered tree with padding from the root down (32312dc): plan run's sinks 2,744 to 2,797 ps after the `clk_func` edge with 10,502 pads, the mux output at 787 ps, so 1,957 to 2,010 ps below the mux against the SDC's 1,800 ps and a spread of 53 ps against busplan's skew allowance of 20 ps; check_clock 207 of 377 segments over plan at slow, 93 at fast (runs/top/plan/tree, doc/floorplan.rst, Clock tree); a balancing target that follows the tree's floor takes 108 ps off the latest sink in a test of the first round (doc/floorplan.rst), not yet run in a tree step |
-| busplan on the full-size floorplan | run; with the late model of f0c61d6 every link open (item 33); before it every link timed to close, 52 open for their credit loops; replayed, placed and routed | at af8b451 (stage flops and tree nodes on their end partitions' clock branches, `--local-reach 700 --local-latency 500`) 11 of 55 closed in 16 min, the root tree (round trip 19 < 21) and core_reset among them, 43 open for credit loops of 9 to 16, flit_1_0_e for row room; 137 stages, 9,096 flops, 97,357 repeaters, drain 21 < 32, status pass; placed, tree step with repair, global route 0 overflow (runs/top/plan/branches, item 39); root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 59,681 repeaters since the per-corner budgets (56,404 at eb604f1); 1,995 s on 14 threads in `make top-plan` at 4c7561d (567 s at eb604f1); R10 re-timing met on all three masters (runs/top/plan/README.md, runs/top/plan/rebalanced) ; at f0c61d6 0 of 55 closed, 290 stages, 9,380 flops, 77,920 repeaters, round trip 55 >= 21, status fail, 78 min (runs/top/plan/model); at d6d1768 (ceff stage model) 49 links left open at the stage program's 1,800 s time limit, 6 planned and open for credit loops of 15 to 32, round trip 43, 1 h 53 min, not placed; at a5b9f38 (ceff stage model, faster stage program, `--time-limit 7200`) 0 of 55 closed in 32 min 40 s: 46 open for credit loops of 12 to 32, 8 for row room (the root tree among them), core_reset with no common stage count, 273 stages, 10,386 flops, 88,874 repeaters, round trip 43 >= 21, drain 45 >= 32, status fail; placed, and its tree step (sinks 2,706.4 to 2,744.9 ps after the edge) was stopped in its setup repair at -3,312.4 ps on the unstaged root bus, with no route (runs/top/plan/model, item 36) |
+| busplan on the full-size floorplan | run; with the late model of f0c61d6 every link open (item 33); before it every link timed to close, 52 open for their credit loops; replayed, placed and routed | at af8b451 (stage flops and tree nodes on their end partitions' clock branches, `--local-reach 700 --local-latency 500`) 11 of 55 closed in 16 min, the root tree (round trip 19 < 21) and core_reset among them, 43 open for credit loops of 9 to 16, flit_1_0_e for row room; 137 stages, 9,096 flops, 97,357 repeaters, drain 21 < 32, status pass; placed, tree step with repair, global route 0 overflow; flat timing after the tree step on placement parasitics: 33 of 55 buses miss setup at the slow corner (median -21.5 ps, worst -635.8 ps on the unstaged flit_1_0_e), 18 miss hold at the fast corner (worst -130.4 ps), 16 meet both (runs/top/plan/branches, item 39); root tree (round trip 19 < 21) and core_reset closed; 52 mesh links staged with predicted slack of at least 0 ps at both corners and left open for credit loops of 10 to 15 > depth 8; 10,260 flops, 59,681 repeaters since the per-corner budgets (56,404 at eb604f1); 1,995 s on 14 threads in `make top-plan` at 4c7561d (567 s at eb604f1); R10 re-timing met on all three masters (runs/top/plan/README.md, runs/top/plan/rebalanced) ; at f0c61d6 0 of 55 closed, 290 stages, 9,380 flops, 77,920 repeaters, round trip 55 >= 21, status fail, 78 min (runs/top/plan/model); at d6d1768 (ceff stage model) 49 links left open at the stage program's 1,800 s time limit, 6 planned and open for credit loops of 15 to 32, round trip 43, 1 h 53 min, not placed; at a5b9f38 (ceff stage model, faster stage program, `--time-limit 7200`) 0 of 55 closed in 32 min 40 s: 46 open for credit loops of 12 to 32, 8 for row room (the root tree among them), core_reset with no common stage count, 273 stages, 10,386 flops, 88,874 repeaters, round trip 43 >= 21, drain 45 >= 32, status fail; placed, and its tree step (sinks 2,706.4 to 2,744.9 ps after the edge) was stopped in its setup repair at -3,312.4 ps on the unstaged root bus, with no route (runs/top/plan/model, item 36) |
 | nominal and owner's runs at full size on arrangement A | owner's routed, extracted and timed flat; nominal through the tree step | owner's (aabf8ac): 3,252 stage flops, setup -1,271 ps and hold +3.8 ps after the tree, first global route 0 overflow, detailed route 4 violations (2 shorts to VDD on M5); flat timing after routing: 54 of 55 links miss setup at the slow corner (worst -2,135.5 ps, cfg_req), 22 miss hold at the fast corner (worst -641.6 ps), walker 0 failures (runs/top/owner/README.md); nominal (1df9e4e): setup -5,116 ps after the tree (unstaged root bus), hold met (runs/top/nominal/README.md); owner's run with the buffered tree (32312dc), tree step and flat timing on placement-estimated parasitics: all 55 buses miss setup at the slow corner (worst -1,276.8 ps, cfg_rsp), none misses hold (runs/top/owner/tree) |
 | plan run routed and extracted (plan of cab64e1, flow of aabf8ac) | run, does not close | detailed route 3 violations (VDD on M5 at the owner's spot), 0 overflow; flat timing: 51 of 55 buses miss setup at the slow corner (worst -1,223.5 ps), 39 miss hold at the fast corner (worst -1,036.2 ps), against 0 to 14 ps predicted; the tree step's repair removed 1,972 buffers; final report stops on PSM-0069, no GDS or signoff DRC; nominal global route overflows by 53,504 at the root (runs/top/plan/routed/README.md) |
 | plan run at 32312dc (buffered tree, padding from the root down) | through global routing; timed flat on estimated parasitics | tree 1,957 to 2,010 ps below the mux with 10,502 pads; after the tree step 2,963 endpoints failing setup (worst host_req_ready, -666.5 ps), 502 hold buffers, hold +10.4 ps; global route 0 overflow, 4,158,500 um; detailed route stopped in its second pass (first pass 79 min, 6,195 violations); flat timing of the globally routed netlist on placement-estimated parasitics: 33 of 55 buses miss setup at the slow corner (worst -112.0 ps, cfg_rsp; first cause the clock derate on 29 of them; against the plan, the clock terms cost a median 27.5 ps and the data terms 16.4 ps more on the misses, flow/sta/terms.py), none misses hold at either corner, 22 meet both; walker 0 failures, equivalence PASS (runs/top/plan/tree) |
@@ -445,6 +445,9 @@ known misses; a listed test that starts to pass fails CI until it leaves the lis
       ps), and 75 of those below the source (worst 94.9 ps); at the fast corner 44 and 60 (worst
       52.3 and 182.4 ps). The tree step ended at -627.2 ps of setup (host_req_ready, item 16)
       with 2,010 endpoints failing and -130.4 ps of hold after 726 hold buffers.
+      Flat timing after that step on placement parasitics misses setup on 33 of 55 buses at the
+      slow corner (median -21.5 ps) and hold on 18 at the fast corner; 16 meet both. No route
+      of this plan was finished.
     - The sink's branch comes first, so where every stage point lies within the sink's reach the
       crossing segment, which pays the whole L, is the one from the source port, and a larger
       reach can cost a wire stages (doc/busplan.rst). The branch of a flop within both reaches is

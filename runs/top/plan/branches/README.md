@@ -59,6 +59,27 @@ both reaches still pay more than the planned L, as on every earlier tree. On the
 3a0a8d5 plan, built by the same script without its timing repair, 89 of 261 segments were over
 at slow and 49 at fast (check_clock_3a0a8d5_excerpt.txt).
 
+## Flat timing after the tree step
+
+`make top-estimate RUN=plan PARASITICS=placement STAGE=4_cts` timed the whole chip flat (top and
+partition views, placement parasitics) at both corners in both modes
+(flat_4_cts_af8b451_excerpt.txt). In mode func, 33 of 55 buses miss setup at the slow corner
+(median -21.5 ps; worst -635.8 ps on flit_1_0_e, which has no stages because its rows were
+full, then -155.9 ps on flit_2_0_w and -149.0 ps on flit_1_1_e), 18 miss hold at the fast corner
+(worst -130.4 ps on core_reset, -116.6 ps on flit_2_1_e), and 16 meet both, all of them links
+whose segments share a branch or cross at one short segment. No bus misses hold at the slow
+corner. In mode test one bus misses setup at the slow corner and 18 miss hold at the fast one.
+The walker counts no failure. For comparison, the plan run of 32312dc timed on its global
+routes' parasitics missed setup on 33 of 55 buses (worst -112.0 ps) and hold on none
+(runs/top/plan/tree); that plan had its root bus staged by the earlier rule.
+
+The misses follow the clock check above: the local trees' latency and spread exceed what the
+plan assumed (X = 500 ps, S = 20 ps), and hold repair in the tree step stopped at -130.4 ps.
+
 ## Not done
 
-No detailed route of these plans was made. Flat timing of the tree step is below.
+The same make run went on to global routing (0 overflow, 4,460,999 um) and into detailed
+routing, which takes over three hours here and had not ended when these records were written,
+so there are no routed or extracted figures of these plans. The detailed-route violation count
+and overflow lines at the end of links.txt come from an earlier run's reports in the same
+folder and are not figures of this run.
