@@ -865,15 +865,19 @@ impl<'a> Problem<'a> {
         best.map(|b| (b, within))
     }
 
-    /// Least late delay per um of any repeater hop: the best repeater at its best span within
-    /// the slew target, on the line's cheapest wire piece; infinite when no hop meets the target.
-    fn least_delay_per_um(&self) -> f64 {
-        let wire = (0..self.line.points().saturating_sub(1))
+    /// The line's wire piece of the smallest RC product, coupling included.
+    fn cheapest_piece(&self) -> Option<Wire> {
+        (0..self.line.points().saturating_sub(1))
             .filter(|&i| self.line.at[i + 1] > self.line.at[i])
             .map(|i| self.line.late_piece(i))
             .filter(|w| w.c > 0.0)
-            .min_by(|a, b| (a.r * a.c * (1.0 + a.k)).total_cmp(&(b.r * b.c * (1.0 + b.k))));
-        let Some(wire) = wire else { return 0.0 };
+            .min_by(|a, b| (a.r * a.c * (1.0 + a.k)).total_cmp(&(b.r * b.c * (1.0 + b.k))))
+    }
+
+    /// Least late delay per um of any repeater hop: the best repeater at its best span within
+    /// the slew target, on the line's cheapest wire piece; infinite when no hop meets the target.
+    fn least_delay_per_um(&self) -> f64 {
+        let Some(wire) = self.cheapest_piece() else { return 0.0 };
         let step = 5.0;
         let mut per_um = f64::INFINITY;
         for &r in &self.repeaters {
@@ -899,12 +903,7 @@ impl<'a> Problem<'a> {
     /// um of the best repeater at its best span within the slew target.
     fn least_line_delay(&self) -> f64 {
         let length = self.line.length();
-        let wire = (0..self.line.points().saturating_sub(1))
-            .filter(|&i| self.line.at[i + 1] > self.line.at[i])
-            .map(|i| self.line.late_piece(i))
-            .filter(|w| w.c > 0.0)
-            .min_by(|a, b| (a.r * a.c * (1.0 + a.k)).total_cmp(&(b.r * b.c * (1.0 + b.k))));
-        let Some(wire) = wire else { return 0.0 };
+        let Some(wire) = self.cheapest_piece() else { return 0.0 };
         let per_um = self.least_delay_per_um();
         let step = 5.0;
         let mut best = f64::INFINITY;
