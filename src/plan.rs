@@ -698,7 +698,6 @@ impl<'a> Ctx<'a> {
         [x.min(self.clock.latency[0]), x.min(self.clock.latency[1])]
     }
 
-
     /// Clock pin of a partition instance (`clk`).
     fn clock_pin(&self, inst: &str) -> Option<(String, Point)> {
         self.inputs.design.pin_location(inst, "clk").map(|p| (inst.to_string(), p))
@@ -1208,8 +1207,8 @@ fn open_link(ctx: &Ctx, bus: &crate::model::Bus, reason: String) -> LinkPlan {
 }
 
 /// The partition branch of each register group of a planned wire that hangs on one: every
-/// stage flop by its capture branch, and a tree node's register at the end of a wire with no
-/// stage where the wire's common point is a partition's branch.
+/// stage flop by its capture branch, and a tree node's register at either end by the node's
+/// own branch.
 fn branches(p: &Planned) -> Vec<(String, String)> {
     let w = &p.wiring;
     let inst = |anchor: Anchor| match anchor {
@@ -1224,21 +1223,12 @@ fn branches(p: &Planned) -> Vec<(String, String)> {
             out.push((format!("bp_{}_s{}", w.id, k + 1), partition));
         }
     }
-    // a tree node's register that hangs on the root's branch is an end with a clock of its own
+    // a tree node's register on a branch is an end with a clock of its own
     if let (Source::Flop { .. }, Some(clock)) = (&w.source, &w.source_clock) {
         out.push((w.from_name.clone(), clock.0.clone()));
     }
     if let (Sink::Flop { .. } | Sink::Or { .. }, Some(clock)) = (&w.sink, &w.sink_clock) {
         out.push((w.to_name.clone(), clock.0.clone()));
-    }
-    if let ([seg], Some(partition)) = (segments.as_slice(), inst(w.direct_anchor)) {
-        debug_assert_eq!(seg.anchor, w.direct_anchor);
-        if w.source_clock.is_none() {
-            out.push((w.from_name.clone(), partition.clone()));
-        }
-        if w.sink_clock.is_none() {
-            out.push((w.to_name.clone(), partition));
-        }
     }
     out
 }
