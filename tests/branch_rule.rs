@@ -80,27 +80,43 @@ fn decided(run: &Run, flops: &BTreeMap<String, StageFlop>, register: &str) -> Op
     (hang != Hang::Unsure).then_some(hang)
 }
 
+/// Every segment of the runs whose two registers the rule decides, with their branches.
+fn decided_segments<'a>(runs: &[&'a Run]) -> Vec<(&'a Run, &'a str, &'a Value, Hang, Hang)> {
+    let mut out = Vec::new();
+    for &run in runs {
+        let flops = stage_flops(&run.plan);
+        for (link, s) in segments(&run.plan) {
+            let (from, to) = (s["from"].as_str().unwrap(), s["to"].as_str().unwrap());
+            if let (Some(launch), Some(capture)) = (decided(run, &flops, from), decided(run, &flops, to)) {
+                out.push((run, link, s, launch, capture));
+            }
+        }
+    }
+    out
+}
+
+/// What check_segment finds wrong with one decided segment, named by its run's reach.
+fn segment_failures(run: &Run, link: &str, s: &Value, launch: &Hang, capture: &Hang) -> Vec<String> {
+    let mut found = Vec::new();
+    check_segment(&run.plan, link, s, launch.inst(), capture.inst(), &mut found);
+    found.into_iter().map(|f| format!("reach {}: {}", run.reach, f)).collect()
+}
+
 #[test]
 fn stage_to_stage_segment_takes_the_local_latency_only_on_one_branch() {
     let mut failures = Vec::new();
     let (mut shared, mut crossing, mut checked) = (0, 0, 0);
-    for run in [near(), middle(), wide()] {
-        let flops = stage_flops(&run.plan);
-        for (link, s) in segments(&run.plan) {
-            let (from, to) = (s["from"].as_str().unwrap(), s["to"].as_str().unwrap());
-            let (Some(launch), Some(capture)) = (decided(run, &flops, from), decided(run, &flops, to)) else { continue };
-            checked += 1;
-            if stage_group(from).is_some() && stage_group(to).is_some() {
-                if launch.inst().is_some() && launch == capture {
-                    shared += 1;
-                } else {
-                    crossing += 1;
-                }
+    for (run, link, s, launch, capture) in decided_segments(&[near(), middle(), wide()]) {
+        let (from, to) = (s["from"].as_str().unwrap(), s["to"].as_str().unwrap());
+        checked += 1;
+        if stage_group(from).is_some() && stage_group(to).is_some() {
+            if launch.inst().is_some() && launch == capture {
+                shared += 1;
+            } else {
+                crossing += 1;
             }
-            let mut found = Vec::new();
-            check_segment(&run.plan, link, s, launch.inst(), capture.inst(), &mut found);
-            failures.extend(found.into_iter().map(|f| format!("reach {}: {}", run.reach, f)));
         }
+        failures.extend(segment_failures(run, link, s, &launch, &capture));
     }
     assert!(shared >= 8 && crossing >= 8, "{} stage-to-stage segments on one branch and {} across; the case tests too little", shared, crossing);
     assert!(checked >= 100, "only {} segments with both registers decided", checked);
@@ -111,23 +127,17 @@ fn stage_to_stage_segment_takes_the_local_latency_only_on_one_branch() {
 fn tree_node_segments_take_the_branch_of_their_node() {
     let mut failures = Vec::new();
     let (mut shared, mut crossing) = (0, 0);
-    for run in [near(), nodes(), middle(), wide(), zero()] {
-        let flops = stage_flops(&run.plan);
-        for (link, s) in segments(&run.plan) {
-            let (from, to) = (s["from"].as_str().unwrap(), s["to"].as_str().unwrap());
-            if run.tree.group(from).is_none() && run.tree.group(to).is_none() {
-                continue;
-            }
-            let (Some(launch), Some(capture)) = (decided(run, &flops, from), decided(run, &flops, to)) else { continue };
-            if launch.inst().is_some() && launch == capture {
-                shared += 1;
-            } else {
-                crossing += 1;
-            }
-            let mut found = Vec::new();
-            check_segment(&run.plan, link, s, launch.inst(), capture.inst(), &mut found);
-            failures.extend(found.into_iter().map(|f| format!("reach {}: {}", run.reach, f)));
+    for (run, link, s, launch, capture) in decided_segments(&[near(), nodes(), middle(), wide(), zero()]) {
+        let (from, to) = (s["from"].as_str().unwrap(), s["to"].as_str().unwrap());
+        if run.tree.group(from).is_none() && run.tree.group(to).is_none() {
+            continue;
         }
+        if launch.inst().is_some() && launch == capture {
+            shared += 1;
+        } else {
+            crossing += 1;
+        }
+        failures.extend(segment_failures(run, link, s, &launch, &capture));
     }
     assert!(shared >= 20 && crossing >= 20, "{} segments at a tree node on one branch and {} across; the case tests too little", shared, crossing);
     assert!(failures.is_empty(), "{:#?}", failures);
