@@ -14,7 +14,7 @@ set commands {
   small-case {bash tests/cases/small/run.sh}
   bench {make -j 4 sim-chip}
 }
-# the unchanged tree's cargo test took 1,048 to 1,160 s beside a full-size route, against 1,200
+# the unchanged tree's cargo test took 1,048 to 1,312 s beside a full-size route
 set limits {busplan 900 cargo-test 1800 small-case 1200 bench 1800}
 
 set rows {}
